@@ -1,0 +1,180 @@
+Scup-HLB design review
+======================
+
+The plan was reviewed twice from the requirements and the plan alone, once
+before any design work and again after the floorplan and reset changes. Each
+finding came with a case worked through the plan that showed the fault, and the
+plan was changed for it. The design plan and the interface specification state
+the fixed design.
+
+No test or flow run exists yet, so every entry in the last column is planned.
+An entry moves to the name of its run and result only when that run has passed
+in full.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - At ``BG_QUEUE_DEPTH`` 3, four requests of one cycle to one bank group
+       each asked for 4 free entries, so no channel was ever eligible and every
+       ``rq*_req_ready`` stayed low. At depth 8 a queue with 1 to 3 free
+       entries blocked them as well.
+     - high
+     - A request needs room for itself and for the requests ahead of it to the
+       same bank group in a rotating priority. The first needs one entry.
+     - Planned: steering unit testbench at depth 3, steering Murphi model,
+       burst run.
+   * - 2
+     - Release read, output register and registered ready formed a 3-cycle
+       loop that a 2-entry skid could not cover. Two records left in three
+       cycles, the slots filled after about 770 cycles and the block took about
+       2.67 requests a cycle against 4.0.
+     - high
+     - 3-entry release skid that counts the reads in flight.
+     - Planned: workload run, ``FIGURE requests_per_cycle`` against 4.0.
+   * - 3
+     - The in-flight decrement rode on the record lanes. With 16 completions
+       for one requester in one half-rate cycle, the 10th reached the score
+       after 9 core cycles and the 16th after 12, against 8. A lane captured
+       twice would also be subtracted twice.
+     - high
+     - One completion strobe per channel from a ``clk_div2`` register after the
+       capture, with no handshake. The in-flight part takes 5 of the 8 cycles.
+     - Planned: cpl_burst run with the assertion on the 8-cycle bound.
+   * - 4
+     - With a two-bit count, ``clk_div2`` rose at counts 1 and 3 and
+       ``clk_div4`` at 2. Timing analysis put both rising edges together, so a
+       ``clk_div4`` to ``clk_div2`` path had 952 ps in silicon and 1904 ps in
+       sign-off.
+     - high
+     - The ``clk_div4`` flop toggles only on core edges where ``clk_div2``
+       rises.
+     - Planned: divider phases run, coincident rising edges in all partitions.
+   * - 5
+     - Reset synchronizer stages on the chains cleared their domain, so every 0
+       shifted through cleared the chain. The phase counter, ``div_sync`` and
+       divider state were on the chains, so after scan the dividers started out
+       of phase with the top.
+     - high
+     - Synchronizers pass the pin through in test mode, and the reset pins are
+       held high in shift. Phase counter, ``div_sync`` and divider state are off
+       the chains and held clear by ``test_mode``.
+     - Planned: scan shift simulation through every chain, divider phases run
+       leaving scan from random chain contents.
+   * - 6
+     - Scan flops have no reset pin, so the resets were synchronous, but reset
+       stopped the divided clocks. ``pc*_cmd_valid`` stayed high through a
+       32-cycle reset and ``rq*_req_ready`` fell two or three edges late.
+     - high
+     - Flops that must reset are ``DFFASRHQNx1`` behind a scan mux with
+       asynchronous assertion. Handshake outputs fall at once.
+     - Planned: reset runs of each domain alone in mid-traffic, four-state run
+       after reset.
+   * - 7
+     - Reset cleared the timestamp tables while the controllers still held up
+       to 32 commands per channel. After release tag 5 was reused, and the old
+       tag-5 completion then completed the new request.
+     - medium
+     - Each partition forwards ``ctl_rst_n``, and the controllers drop their
+       outstanding commands while it is low.
+     - Planned: reset run with commands outstanding.
+   * - 8
+     - 16 completion lanes of 76 wires and a 424-wire request bus had to cross
+       the top's centre on about 900 usable tracks of M2, M4 and M6, since the
+       top has only vertical M7 over a partition.
+     - high
+     - Two completion lanes per partition at core rate, narrow request lanes,
+       the reorder buffer at the centre, a 12 um channel, and the band sized
+       from the counted cut, held under 60% of its usable tracks.
+     - Planned: first global route cut count.
+   * - 9
+     - At 0.16 um2 an instance the top's cells filled about 73% of the band
+       beside the SRAMs, against 62%.
+     - medium
+     - Outline, band and column derived by formula and derived again from the
+       first synthesis counts.
+     - Planned: floorplan check (utilization of each level's free area).
+   * - 10
+     - The divider flop and mux take 115 to 155 ps at SS, not 100. Matching the
+       core sinks to the divided sinks within 40 ps put the core sinks at 650 to
+       705 ps against 650.
+     - medium
+     - Top trunk 150 ps, partition core tree 430 ps, core sinks near 580 ps,
+       divided sinks near 620 ps, crossing pairs within about 40 ps.
+     - Planned: clock script after each clock tree, flat timing.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The prefix counts came from R2 registers. When a request held in R3, a
+       request that entered R3 beside it was counted without it, and both could
+       take the last free entry of one queue, which then overflowed.
+     - high
+     - The prefix counts are formed in R3 from the requests actually there,
+       held or new.
+     - Planned: steering unit testbench at depth 3, steering Murphi model.
+   * - 2
+     - The 33.6 um tall SRAMs were turned by 90 degrees to fit a 25 um band.
+       ASAP7 is a FinFET process and takes macros upright only.
+     - high
+     - A macro column between ``u_chan1`` and ``u_chan2`` holds the SRAMs
+       upright in two columns of four, west mirrored (MY) and east R0, facing
+       a logic strip. Band and column are sized by formula.
+     - Planned: floorplan check (macro orientation).
+   * - 3
+     - A write and a later read of one address could go to two channels and be
+       served in either order, and the plan did not say what a requester sees.
+     - medium
+     - The specification states that requests are not ordered across
+       channels, that the block keeps no data or copies, and that direct
+       requests of one requester to one channel and bank group keep their
+       order.
+     - Planned: burst run with direct requests to one queue, completion Murphi
+       model.
+   * - 4
+     - The strobes bounded the in-flight part of the score, but the latency
+       average and tag count of the partition's score took more ``clk_div2``
+       stages, so that part reached the steering select after more than 8 core
+       cycles.
+     - high
+     - At most two ``clk_div2`` stages from the completion capture register to
+       the score register, so R3 reads the change 7 core cycles after capture.
+     - Planned: cpl_burst run with the assertion on the 8-cycle bound.
+   * - 5
+     - The divided domains and ``ctl_rst_n`` were released on the first divided
+       edge after the dividers started, so the controllers saw almost no clock
+       edge while in reset.
+     - high
+     - The divided reset and ``ctl_rst_n`` stay low for ``DIV_RESET_CYCLES``
+       core cycles after the dividers start, and ``rq*_req_ready`` stays low
+       until then.
+     - Planned: reset runs at minimum length, divider phases run.
+   * - 6
+     - In scan capture the divided domains run on ``clk_core`` through the
+       bypass muxes, so the skew between core and bypassed sinks differs from
+       the functional one. Neither ``func`` nor ``shift`` checks hold on these
+       paths.
+     - medium
+     - Open. A capture mode (``test_mode`` 1, ``scan_en`` 0, 100 MHz) is added
+       to the constraints, with hold checked at SS and FF at both levels and
+       flat.
+     - Planned: capture-mode hold check, not yet written.
