@@ -1,0 +1,104 @@
+// Clock divider for clk_div2 and clk_div4, started by the top's div_sync.
+module hlb_divider (
+  input  logic clk_core,
+  input  logic rst_n,         // synchronized core reset
+  input  logic test_mode,
+  input  logic div_sync,
+  output logic clk_div2,
+  output logic clk_div4,
+  output logic div2_last,     // this core cycle ends on a clk_div2 rising edge
+  output logic rst_div_n
+);
+
+  localparam int COUNT_WIDTH = $clog2(hlb_pkg::DIV_RESET_CYCLES);
+  localparam logic [COUNT_WIDTH-1:0] COUNT_LAST = COUNT_WIDTH'(hlb_pkg::DIV_RESET_CYCLES - 1);
+
+  logic                   sync_reg;
+  logic                   running;
+  logic                   div2_q;
+  logic                   div4_q;
+  logic [COUNT_WIDTH-1:0] reset_count;
+  logic                   reset_release;
+
+  // DIV_SYNC INPUT REGISTER
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_reg <= 1'b0;
+    end else begin
+      sync_reg <= div_sync;
+    end
+  end
+
+  // RUN FLAG
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      div2_last <= 1'b0;
+    end else if (test_mode) begin
+      running <= 1'b0;
+      div2_last <= 1'b0;
+    end else if (running) begin
+      div2_last <= !div2_last;
+    end else if (sync_reg) begin
+      running <= 1'b1;
+    end
+  end
+
+  // DIVIDED CLOCK FLOPS
+  // The clk_div4 flop toggles only where the clk_div2 flop goes 0 to 1, so both divided
+  // clocks rise on the same core edge, starting with the edge after sync_reg.
+  // Blocking assignments let the divided clocks rise in the same simulation step as
+  // clk_core, so a divided-domain flop never samples a core-domain value from that edge.
+  // Nothing else reads these two flops.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      div2_q = 1'b0;
+      div4_q = 1'b0;
+    end else if (test_mode) begin
+      div2_q = 1'b0;
+      div4_q = 1'b0;
+    end else if (running) begin
+      div4_q = div4_q ^ !div2_q;
+      div2_q = !div2_q;
+    end else if (sync_reg) begin
+      div2_q = 1'b1;
+      div4_q = 1'b1;
+    end
+  end
+
+  // DIVIDED-DOMAIN RESET
+  // Released on the core edge DIV_RESET_CYCLES after the start, where both divided clocks rise.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_count <= '0;
+      reset_release <= 1'b0;
+    end else if (test_mode) begin
+      reset_count <= '0;
+      reset_release <= 1'b0;
+    end else if (running && !reset_release) begin
+      reset_count <= reset_count + 1'b1;
+      if (reset_count == COUNT_LAST) begin
+        reset_release <= 1'b1;
+      end
+    end
+  end
+
+  // Shift and capture take the reset pin, as the reset synchronizers do
+  assign rst_div_n = test_mode ? rst_n : reset_release;
+
+  // BYPASS MUXES
+  hlb_clock_mux u_div2_mux (
+    .clk_divided(div2_q),
+    .clk_core(clk_core),
+    .test_mode(test_mode),
+    .clk_out(clk_div2)
+  );
+
+  hlb_clock_mux u_div4_mux (
+    .clk_divided(div4_q),
+    .clk_core(clk_core),
+    .test_mode(test_mode),
+    .clk_out(clk_div4)
+  );
+
+endmodule
