@@ -1,0 +1,118 @@
+# CORE CLOCK
+create_clock -name clk_core -period 952 [get_ports clk_core]
+set_clock_uncertainty -setup 28.56 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# DIVIDED CLOCKS
+# Each partition's bypass mux drives its ctl_clk_div2 and ctl_clk_div4 pins, which are the nearest
+# pins to the muxes that the top can name, since a partition is a hardened macro here. All eight
+# dividers start on one core edge, so each divided clock is one clock over the four partitions.
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core -divide_by 2 [get_pins u_chan*/ctl_clk_div2]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core -divide_by 4 [get_pins u_chan*/ctl_clk_div4]
+set_clock_uncertainty -setup 57.12 [get_clocks clk_div2]
+set_clock_uncertainty -hold 8 [get_clocks clk_div2]
+set_clock_uncertainty -setup 114.24 [get_clocks clk_div4]
+set_clock_uncertainty -hold 8 [get_clocks clk_div4]
+
+# FORWARDED CLOCKS
+# The controllers of partition q run on these, so their ports count from the clock at the output pin.
+foreach q {0 1 2 3} {
+  create_generated_clock -name ctl${q}_clk_div2 -source [get_pins u_chan${q}/ctl_clk_div2] -master_clock clk_div2 -divide_by 1 [get_ports ctl${q}_clk_div2]
+  create_generated_clock -name ctl${q}_clk_div4 -source [get_pins u_chan${q}/ctl_clk_div4] -master_clock clk_div4 -divide_by 1 [get_ports ctl${q}_clk_div4]
+}
+set_clock_uncertainty -setup 57.12 [get_clocks ctl*_clk_div2]
+set_clock_uncertainty -hold 8 [get_clocks ctl*_clk_div2]
+set_clock_uncertainty -setup 114.24 [get_clocks ctl*_clk_div4]
+set_clock_uncertainty -hold 8 [get_clocks ctl*_clk_div4]
+
+# CONFIGURATION CLOCK
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
+
+# MODE
+# Functional mode selects the divided clocks at the bypass muxes and the synchronized resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register file has only a typical view
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# REQUESTER PORTS
+set requester_inputs [get_ports {rq*_req_valid rq*_req_hdr[*] rq*_cpl_ready}]
+set requester_outputs [get_ports {rq*_req_ready rq*_cpl_valid rq*_cpl_rec[*]}]
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -max 380 $requester_inputs
+set_input_delay {*}$core_clock -min 0 $requester_inputs
+set_output_delay {*}$core_clock -max 380 $requester_outputs
+set_output_delay {*}$core_clock -min 0 $requester_outputs
+
+# CONTROLLER PORTS
+# Pseudo-channel p = 4q + c belongs to partition q and its forwarded clocks.
+foreach q {0 1 2 3} {
+  set channels [lmap c {0 1 2 3} { format pc%02d [expr {4 * $q + $c}] }]
+  set command_inputs [get_ports [concat {*}[lmap name $channels { list ${name}_cmd_ready ${name}_cpl_valid ${name}_cpl[*] }]]]
+  set command_outputs [get_ports [concat {*}[lmap name $channels { list ${name}_cmd_valid ${name}_cmd[*] }]]]
+  set status_inputs [get_ports [concat {*}[lmap name $channels { list ${name}_sts[*] }]]]
+  set div2_clock [at_mean_arrival ctl${q}_clk_div2]
+  set div4_clock [at_mean_arrival ctl${q}_clk_div4]
+
+  set_input_delay {*}$div2_clock -max 670 $command_inputs
+  set_input_delay {*}$div2_clock -min 0 $command_inputs
+  set_output_delay {*}$div2_clock -max 670 $command_outputs
+  set_output_delay {*}$div2_clock -min 0 $command_outputs
+
+  set_output_delay {*}$div2_clock -max 670 [get_ports ctl${q}_rst_n]
+  set_output_delay {*}$div2_clock -min 0 [get_ports ctl${q}_rst_n]
+
+  set_input_delay {*}$div4_clock -max 1900 $status_inputs
+  set_input_delay {*}$div4_clock -min 0 $status_inputs
+}
+
+# CONFIGURATION RING
+set ring_inputs [get_ports {cfg_in_valid cfg_in_data[*]}]
+set ring_outputs [get_ports {cfg_out_valid cfg_out_data[*]}]
+set cfg_clock [at_mean_arrival clk_cfg]
+set_input_delay {*}$cfg_clock -max 5000 $ring_inputs
+set_input_delay {*}$cfg_clock -min 0 $ring_inputs
+set_output_delay {*}$cfg_clock -max 5000 $ring_outputs
+set_output_delay {*}$cfg_clock -min 0 $ring_outputs
+
+# SCAN PORTS
+# The tester holds these in functional mode; they get half a core period.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max 476 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 476 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# Both resets assert asynchronously and release through each level's own synchronizers, so hold
+# has no meaning at the pins. The bounds keep every first stage, in the top and in the partitions,
+# within one period of its clock from the pin.
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# CONFIGURATION CROSSINGS
+# Window masks, pins and rewriter settings move into the core domain by a toggle handshake, and the
+# acknowledges come back the same way. The synchronizers decide the cycle, so the bound keeps each
+# held word within one core period of its toggle and hold is not checked.
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+# Reverse direction of the same handshakes
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

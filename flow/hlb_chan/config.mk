@@ -1,0 +1,2 @@
+SYNTH_SDC_hlb_chan = constraints/hlb_chan_func.sdc
+SYNTH_BLACKBOX_hlb_chan =

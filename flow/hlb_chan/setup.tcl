@@ -1,0 +1,22 @@
+# DESIGN
+set design hlb_chan
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir build/$design
+
+# LIBRARIES
+# Slow corner first, in the same Vt order as synthesis
+foreach vt {RVT SLVT LVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R SL L} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# NETLIST AND CONSTRAINTS
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc constraints/${design}_func.sdc
