@@ -113,7 +113,21 @@ module hlb_chan (
 
   assign ctl_clk_div2 = clk_div2;
   assign ctl_clk_div4 = clk_div4;
-  assign ctl_rst_n = div_rst_n;
+
+  // CONTROLLER RESET
+  // Released from a clk_div2 register one divided cycle after the partition, so the controllers'
+  // reset leaves on their own clock and gets the whole command budget.
+  logic controller_reset_release;
+
+  always_ff @(posedge clk_div2 or negedge div_rst_n) begin
+    if (!div_rst_n) begin
+      controller_reset_release <= 1'b0;
+    end else begin
+      controller_reset_release <= 1'b1;
+    end
+  end
+
+  assign ctl_rst_n = controller_reset_release;
 
   // SCAN PORTS
   assign scan_out = '0;

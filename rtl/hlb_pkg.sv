@@ -2,7 +2,7 @@
 package hlb_pkg;
 
   // SIZING
-  localparam int BG_QUEUE_DEPTH = 8;  // entries per bank-group queue, 3 to 10
+  localparam int BG_QUEUE_DEPTH = 5;  // entries per bank-group queue, 3 to 10
 
   // FIXED SIZES
   localparam int REQUESTERS = 4;
