@@ -16,3 +16,32 @@ build/%/synth.v: build/%/synth.inputs
 	  sdc $(SYNTH_SDC_$*) files "$(RTL_FILES_$*)" blackbox "$(SYNTH_BLACKBOX_$*)" threads $(SYNTH_THREADS) \
 	  > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
 	mv $@.new $@
+
+# LAYOUT
+LAYOUT = laypnr
+LAYOUT_THREADS = 8
+LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null)
+
+build/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(LAYOUT_VERSION)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/2_floorplan.odb: build/%/2_floorplan.inputs
+	@test -n "$(LAYOUT_VERSION)" || { echo "layout tool $(LAYOUT) not found"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/$* $(LAYOUT) -threads $(LAYOUT_THREADS) -exit \
+	  flow/$*/floorplan.tcl > build/$*/floorplan.log 2>&1 || { tail -20 build/$*/floorplan.log; exit 1; }
+
+build/%/3_place.odb: build/%/3_place.inputs
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/$* FROM_DB=build/$*/2_floorplan.odb \
+	  $(LAYOUT) -threads $(LAYOUT_THREADS) -exit flow/$*/place.tcl > build/$*/place.log 2>&1 \
+	  || { tail -20 build/$*/place.log; exit 1; }
+
+# One corner a session, as the views need
+build/hlb_chan/views.done: build/hlb_chan/views.inputs
+	for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/hlb_chan FROM_DB=build/hlb_chan/3_place.odb VIEW_CORNER=$$corner \
+	    $(LAYOUT) -threads $(LAYOUT_THREADS) -exit flow/hlb_chan/views.tcl > build/hlb_chan/views_$$corner.log 2>&1 \
+	    || { tail -20 build/hlb_chan/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
