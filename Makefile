@@ -12,10 +12,38 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: all synth count check early FORCE $(addprefix synth-,$(LEVELS))
-.PRECIOUS: build/%/synth.inputs build/%/synth.v
+.PHONY: all synth place views count check early FORCE $(addprefix synth-,$(LEVELS))
+.PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
-all: synth
+all: place
+
+# LAYOUT STAGES
+# Each stage's inputs; a stage redoes only when one of them changes content.
+FLOW_COMMON = flow/scan.tcl flow/tracks.tcl
+STAGE_INPUTS_hlb_chan/2_floorplan = build/hlb_chan/synth.v $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
+  $(addprefix flow/hlb_chan/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
+STAGE_INPUTS_hlb_chan/3_place = build/hlb_chan/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
+  $(addprefix flow/hlb_chan/,setup.tcl place.tcl scan_settings.tcl)
+STAGE_INPUTS_hlb_chan/views = build/hlb_chan/3_place.odb constraints/hlb_chan_func.sdc flow/hlb_chan/views.tcl
+STAGE_INPUTS_hlb_top/2_floorplan = build/hlb_top/synth.v build/hlb_chan/views.done $(FLOW_COMMON) constraints/hlb_top_func.sdc \
+  $(addprefix flow/hlb_top/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
+STAGE_INPUTS_hlb_top/3_place = build/hlb_top/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_top_func.sdc \
+  $(addprefix flow/hlb_top/,setup.tcl place.tcl scan_settings.tcl)
+
+build/hlb_chan/2_floorplan.inputs: build/hlb_chan/synth.v
+build/hlb_chan/3_place.inputs: build/hlb_chan/2_floorplan.odb
+build/hlb_chan/views.inputs: build/hlb_chan/3_place.odb
+build/hlb_top/2_floorplan.inputs: build/hlb_top/synth.v build/hlb_chan/views.done
+build/hlb_top/3_place.inputs: build/hlb_top/2_floorplan.odb
+
+place: build/hlb_chan/3_place.odb build/hlb_top/3_place.odb
+views: build/hlb_chan/views.done
+
+# FLOORPLAN SIZES
+# Derived from the committed synthesis counts; rerun by hand after a count that moves them.
+sizes:
+	$(PYTHON) scripts/floorplan_sizes.py --counts runs/synthesis_counts.csv \
+	  --chan flow/hlb_chan/sizes.tcl --top flow/hlb_top/sizes.tcl
 
 # SYNTHESIS
 synth: $(addprefix synth-,$(LEVELS))

@@ -95,12 +95,19 @@ set_output_delay {*}$cfg_clock -max 5000 $ring_outputs
 set_output_delay {*}$cfg_clock -min 0 $ring_outputs
 
 # SCAN PORTS
-# The tester holds these in functional mode; they get the top_ budget of half a core period.
+# Functional mode holds scan_en low, so only the chains' last flops reach the scan outputs. The tester
+# holds the scan inputs and does not read the outputs in this mode, so they get 100 ps outside.
+# The chains are allocated by clock: scan_out[0:2] clk_core, [3:5] clk_div2, [6] clk_div4, [7] clk_cfg.
+set_case_analysis 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -max 476 $scan_inputs
+set_input_delay {*}$core_clock -max 100 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 476 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set scan_clocks {clk_core clk_core clk_core clk_div2 clk_div2 clk_div2 clk_div4 clk_cfg}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_clock [at_mean_arrival [lindex $scan_clocks $chain]]
+  set_output_delay {*}$scan_clock -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # RESETS
 # Both resets assert asynchronously and release through the partition's own synchronizers, so

@@ -79,6 +79,26 @@ foreach q {0 1 2 3} {
   set_input_delay {*}$div4_clock -min 0 $status_inputs
 }
 
+# PARTITION VIEWS ON DIVIDED CLOCKS
+# A partition's Liberty view can only time its ports against its clk_core pin, but the registers
+# behind its controller and divided scan ports run on clk_div2 or clk_div4, which rise only on
+# the core edges in phase with the forwarded clocks. These paths therefore get the divided period:
+# the capture moves to the second (fourth) core edge, and the launch of outputs back by one (three)
+# core periods. The divider phase run of the testbench shows the forwarded clocks rising on those
+# core edges, and flat timing across both netlists checks the same paths without the views.
+set div2_chan_inputs [get_pins -quiet {u_chan*/pc*_cmd_ready u_chan*/pc*_cpl_valid u_chan*/pc*_cpl[*]}]
+set div4_chan_inputs [get_pins -quiet {u_chan*/pc*_sts[*]}]
+set div2_chan_outputs [get_pins -quiet {u_chan*/pc*_cmd_valid u_chan*/pc*_cmd[*] u_chan*/ctl_rst_n u_chan*/scan_out\[3\] u_chan*/scan_out\[4\] u_chan*/scan_out\[5\]}]
+set div4_chan_outputs [get_pins -quiet {u_chan*/scan_out\[6\]}]
+set_multicycle_path -setup 2 -end -to $div2_chan_inputs
+set_multicycle_path -hold 1 -end -to $div2_chan_inputs
+set_multicycle_path -setup 4 -end -to $div4_chan_inputs
+set_multicycle_path -hold 3 -end -to $div4_chan_inputs
+set_multicycle_path -setup 2 -start -through $div2_chan_outputs
+set_multicycle_path -hold 1 -start -through $div2_chan_outputs
+set_multicycle_path -setup 4 -start -through $div4_chan_outputs
+set_multicycle_path -hold 3 -start -through $div4_chan_outputs
+
 # CONFIGURATION RING
 set ring_inputs [get_ports {cfg_in_valid cfg_in_data[*]}]
 set ring_outputs [get_ports {cfg_out_valid cfg_out_data[*]}]
@@ -89,12 +109,23 @@ set_output_delay {*}$cfg_clock -max 5000 $ring_outputs
 set_output_delay {*}$cfg_clock -min 0 $ring_outputs
 
 # SCAN PORTS
-# The tester holds these in functional mode; they get half a core period.
+# Functional mode holds scan_en low, so only the chains' last flops reach the scan outputs. The tester
+# holds the scan inputs and does not read the outputs in this mode, so they get 100 ps outside.
+# The top's chains are scan_out[0:2] on clk_core and [3] on clk_cfg. Partition q's chains follow
+# from bit 4 + 8q in its own order: three on clk_core, three on clk_div2, one on clk_div4, one on clk_cfg.
+set_case_analysis 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -max 476 $scan_inputs
+set_input_delay {*}$core_clock -max 100 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 476 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set scan_clocks {clk_core clk_core clk_core clk_cfg}
+for {set q 0} {$q < 4} {incr q} {
+  lappend scan_clocks clk_core clk_core clk_core clk_div2 clk_div2 clk_div2 clk_div4 clk_cfg
+}
+for {set chain 0} {$chain < 36} {incr chain} {
+  set scan_clock [at_mean_arrival [lindex $scan_clocks $chain]]
+  set_output_delay {*}$scan_clock -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # RESETS
 # Both resets assert asynchronously and release through each level's own synchronizers, so hold

@@ -7,7 +7,7 @@ import gzip
 import re
 import sys
 
-KINDS = ["flops", "clock gates", "SRAMs", "partitions", "buffers", "logic"]
+KINDS = ["flops", "reset flops", "clock gates", "SRAMs", "partitions", "buffers", "logic"]
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 
@@ -38,6 +38,8 @@ def kind_of(cell):
         return "SRAMs"
     if cell == "hlb_chan":
         return "partitions"
+    if cell.startswith("DFFASR"):
+        return "reset flops"
     if cell.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF")):
         return "flops"
     if cell.startswith("ICG"):

@@ -35,8 +35,8 @@ output_ns = [0.0, 0.690]
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # MACROS
 # The register files stand in the top's RTL, which the partition's bench simulates

@@ -11,12 +11,19 @@ foreach vt {RVT SLVT LVT} {
   }
 }
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R SL L} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+# NETLIST OR SAVED STAGE
+if {[info exists ::env(FROM_DB)]} {
+  read_db $::env(FROM_DB)
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R SL L} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_verilog $build_dir/synth.v
+  link_design $design
 }
 
-# NETLIST AND CONSTRAINTS
-read_verilog $build_dir/synth.v
-link_design $design
+# CONSTRAINTS AND WIRES
 read_sdc constraints/${design}_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8*}

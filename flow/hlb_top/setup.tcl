@@ -13,14 +13,21 @@ foreach vt {RVT SLVT LVT} {
 read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 read_liberty build/hlb_chan/hlb_chan_slow.lib
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R SL L} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+# NETLIST OR SAVED STAGE
+if {[info exists ::env(FROM_DB)]} {
+  read_db $::env(FROM_DB)
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R SL L} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeregfile_128x64.lef
+  read_lef build/hlb_chan/hlb_chan.lef
+  read_verilog $build_dir/synth.v
+  link_design $design
 }
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef build/hlb_chan/hlb_chan.lef
 
-# NETLIST AND CONSTRAINTS
-read_verilog $build_dir/synth.v
-link_design $design
+# CONSTRAINTS AND WIRES
 read_sdc constraints/${design}_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8*}
