@@ -99,6 +99,7 @@ module hlb_chan (
   logic clk_div2;
   logic clk_div4;
   logic div2_last;
+  logic controller_release_next;
 
   hlb_divider u_divider (
     .clk_core(clk_core),
@@ -108,22 +109,23 @@ module hlb_chan (
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
     .div2_last(div2_last),
-    .rst_div_n(div_rst_n)
+    .rst_div_n(div_rst_n),
+    .release_next(controller_release_next)
   );
 
   assign ctl_clk_div2 = clk_div2;
   assign ctl_clk_div4 = clk_div4;
 
   // CONTROLLER RESET
-  // Released from a clk_div2 register one divided cycle after the partition, so the controllers'
+  // Released from a clk_div2 register on the partition's own release edge, so the controllers'
   // reset leaves on their own clock and gets the whole command budget.
   logic controller_reset_release;
 
-  always_ff @(posedge clk_div2 or negedge div_rst_n) begin
-    if (!div_rst_n) begin
+  always_ff @(posedge clk_div2 or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       controller_reset_release <= 1'b0;
     end else begin
-      controller_reset_release <= 1'b1;
+      controller_reset_release <= controller_release_next;
     end
   end
 

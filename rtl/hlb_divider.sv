@@ -7,7 +7,8 @@ module hlb_divider (
   output logic clk_div2,
   output logic clk_div4,
   output logic div2_last,     // this core cycle ends on a clk_div2 rising edge
-  output logic rst_div_n
+  output logic rst_div_n,
+  output logic release_next   // the divided reset is released at the next clk_div2 edge or was released
 );
 
   localparam int COUNT_WIDTH = $clog2(hlb_pkg::DIV_RESET_CYCLES);
@@ -82,6 +83,9 @@ module hlb_divider (
       end
     end
   end
+
+  // The controllers' reset register samples this on clk_div2 and so leaves reset on the same edge
+  assign release_next = reset_release || (running && (reset_count >= COUNT_LAST - 1'b1));
 
   // Shift and capture take the reset pin, as the reset synchronizers do
   assign rst_div_n = test_mode ? rst_n : reset_release;
