@@ -65,12 +65,23 @@
       "tb/hlb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +verilator+error+limit+100",
+      "+test=burst +verilator+error+limit+100",
+      "+test=cpl_burst +verilator+error+limit+100",
+      "+test=reset_core +verilator+error+limit+100",
+      "+test=reset_cfg +verilator+error+limit+100",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+error+limit+100",
+      "+test=cmd_hold +verilator+error+limit+100",
+      "+test=config +verilator+error+limit+100",
+      "+test=divider +verilator+error+limit+100"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/hlb.py",
