@@ -1303,7 +1303,6 @@ module hlb_tb;
       core_cycles(100);
       ring_play();
     end
-    ring_play();
     wait_drained(4000);
 
     // Completions for tags that are not outstanding are dropped and counted
