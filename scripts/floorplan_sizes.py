@@ -22,9 +22,12 @@ SRAMS = 8
 EDGE_MARGIN = X_GRID
 CHANNEL = 4 * X_GRID          # plain channel between neighbours in the row
 COLUMN = 19 * X_GRID          # two SRAM columns, keep-outs and the logic strip between them
-SOUTH_STRIP = 16 * ROW        # controller ports' wires under the partitions
+SOUTH_STRIP = 24 * ROW        # controller ports' buffers and wires under the partitions
 NORTH_CHANNEL = 12.0          # plain routing channel above the partitions
 NORTH_MARGIN = 0.96
+# The first global route of a 19 um band overflowed by up to 62% on its horizontal layers (runs/,
+# first global route), so the band must be at least this tall, and the top's utilization follows.
+BAND_MIN = 30.0
 
 
 def snap(value, step):
@@ -59,7 +62,7 @@ def main():
         width = 2 * EDGE_MARGIN + 4 * chan_width + 4 * CHANNEL + COLUMN
         height = width / 2
         band = height - SOUTH_STRIP - chan_height - NORTH_CHANNEL - NORTH_MARGIN
-        if band <= 0:
+        if band < BAND_MIN:
             continue
         sram_blocked = SRAMS * (SRAM_WIDTH + 2 * SRAM_KEEPOUT) * (SRAM_HEIGHT + 2 * SRAM_KEEPOUT)
         free = (width - 2 * EDGE_MARGIN) * band + COLUMN * chan_height - sram_blocked

@@ -43,4 +43,5 @@ scan_swap $scan_exclude
 source flow/hlb_chan/pdn.tcl
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
 report_design_area

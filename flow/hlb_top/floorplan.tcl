@@ -93,9 +93,16 @@ remove_rows 0 $chan_top $top_width $channel_top
 
 # M7 RESERVATION
 # The chip network takes one third of the M7 tracks over the whole outline: 4 um in every 12 um.
+# The pattern starts from the west SRAMs' edge, so that the top's M7 supply pair, in the free 8 um,
+# crosses both SRAM columns, which have no other way up.
+set m7_origin [expr {fmod($west_x + 0.2, 12.0)}]
 set m7 [[[ord::get_db] getTech] findLayer M7]
-for {set x 8.0} {$x + 4.0 <= $top_width} {set x [expr {$x + 12.0}]} {
-  odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] 0 [expr {round(($x + 4.0) * $dbu)}] [expr {round($top_height * $dbu)}]
+for {set x [expr {$m7_origin + 7.6 - 12.0}]} {$x < $top_width} {set x [expr {$x + 12.0}]} {
+  set x0 [expr {max($x, 0.0)}]
+  set x1 [expr {min($x + 4.0, $top_width)}]
+  if {$x1 > $x0} {
+    odb::dbObstruction_create $block $m7 [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($top_height * $dbu)}]
+  }
 }
 
 # PINS
@@ -103,12 +110,13 @@ proc port_names {patterns} {
   return [lmap port [get_ports $patterns] { get_full_name $port }]
 }
 set centre [expr {$top_width / 2.0}]
+# Requester ports stand close over the steering loop, since its hold reaches back to their skid queues.
 for {set r 0} {$r < 4} {incr r} {
-  set x0 [expr {$centre - 120.0 + $r * 60.0}]
-  set_io_pin_constraint -pin_names [port_names "rq${r}_*"] -region top:$x0-[expr {$x0 + 58.0}]
+  set x0 [expr {$centre - 80.0 + $r * 40.0}]
+  set_io_pin_constraint -pin_names [port_names "rq${r}_*"] -region top:$x0-[expr {$x0 + 38.0}]
 }
 set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n test_mode scan_en}] -region top:[expr {$centre - 2.0}]-[expr {$centre + 2.0}]
-set_io_pin_constraint -pin_names [port_names {scan_in[*] scan_out[*]}] -region top:2.0-[expr {$centre - 125.0}]
+set_io_pin_constraint -pin_names [port_names {scan_in[*] scan_out[*]}] -region top:2.0-[expr {$centre - 85.0}]
 set_io_pin_constraint -pin_names [port_names {cfg_* clk_cfg rst_cfg_n}] -region left:*
 for {set p 0} {$p < 16} {incr p} {
   set q [expr {$p / 4}]
@@ -133,4 +141,5 @@ scan_swap $scan_exclude
 source flow/hlb_top/pdn.tcl
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
 report_design_area

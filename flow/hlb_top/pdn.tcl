@@ -6,17 +6,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails on M1 and M2 in the top's own rows and M7 straps, a VDD and VSS pair in the free 8 um of
-# every 12 um, clear of the chip network's reserved third. The pairs are set off so that one crosses
-# each SRAM column at the west SRAMs' edge, since the SRAMs have no other way up.
-set sram_edge [[[ord::get_db_block] findInst u_rob0.u_even.u_macro] getBBox]
-set m7_offset [expr {fmod([$sram_edge xMin] / 1000.0, 12.0)}]
-if {$m7_offset > 4.9} {
-  error "pdn: M7 strap pair at $m7_offset um would enter the reserved third"
-}
+# every 12 um, clear of the chip network's reserved third and crossing each SRAM column.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 2.0 -pitch 12.0 -offset $m7_offset
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 2.0 -pitch 12.0 -offset $m7_origin
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch {0.34 0.08}
 
