@@ -1,5 +1,5 @@
 LEVELS = hlb_chan hlb_top
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
@@ -12,7 +12,7 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: all synth place views count check early FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: all synth place views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
@@ -58,8 +58,36 @@ count: build/hlb_chan/synth.v build/hlb_top/synth.v
 # Sources only, while the layout stages are not in place. Every level runs, and any failure fails.
 check: synth
 	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-check-$$level || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff-check-$$level || status=1; \
 	done; exit $$status
+
+# CONTINUOUS INTEGRATION
+ci: unit-benches check placed-checks
+
+# PLACED LEVELS
+# Constraints and taps of each placed level, the floorplan and scan targets, and the top's cuts.
+PLATFORM_LEF = $(PLATFORM_DIR)/lef
+CHECK_LEFS = --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef build/hlb_chan/hlb_chan.lef
+placed-checks: place
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/$$level/3_place.def --out build/signoff-early-placed-$$level || status=1; \
+	  $(PYTHON) scripts/floorplan_check.py --level $$level --floorplan-def build/$$level/2_floorplan.def \
+	    --placed-def build/$$level/3_place.def $(CHECK_LEFS) --pending signoff/pending || status=1; \
+	done; \
+	$(PYTHON) scripts/cut_count.py --def build/hlb_top/3_place.def --sizes flow/hlb_top/sizes.tcl \
+	  --lef build/hlb_chan/hlb_chan.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --pending signoff/pending || status=1; \
+	exit $$status
+
+# UNIT TESTBENCHES AND PROTOCOL MODELS
+unit-benches:
+	tests/steer/run.sh +seed=1
+	tests/bgq/run.sh
+	bash tests/floorplan_check_bad.sh
+
+model:
+	bash model/murphi/run.sh
 
 early: synth
 	@status=0; for level in $(LEVELS); do \

@@ -75,3 +75,8 @@ reason = "toggles of the ring's handshakes between clk_cfg and clk_div2"
 scheme = "qualified"
 from = ["u_cfg.lat_shift_cfg", "u_cfg.avg_shift_cfg", "u_cfg.bank_aware_cfg", "u_cfg.error_sent"]
 reason = "held words that the destination loads only after the synchronized toggle has changed"
+
+# MUTANTS
+[[mutants.keep]]
+module = "hlb_divider"
+reason = "the divided clock flops use blocking assignments so that divided-domain registers sample the values from before the core edge, as the silicon does; read without them the clocks race the core registers"

@@ -70,3 +70,8 @@ reason = "toggle and four-phase handshakes of the ring between clk_cfg and clk_c
 scheme = "qualified"
 from = ["u_cfg.mask_armed", "u_cfg.mask_index_cfg", "u_cfg.mask_value_cfg", "u_cfg.pin_carried", "u_cfg.enable_carried", "u_cfg.hysteresis_carried", "u_cfg.read_index_carried", "u_cfg.mask_fetched", "u_cfg.error_fetched"]
 reason = "held words that the other side loads only after the synchronized toggle or request has changed"
+
+# MUTANTS
+[[mutants.keep]]
+module = "hlb_divider"
+reason = "the divided clock flops use blocking assignments so that divided-domain registers sample the values from before the core edge, as the silicon does; read without them the clocks race the core registers"
