@@ -22,6 +22,12 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 detailed_placement
 check_placement
 
+# SUPPLY
+# Every cell, tap and macro must hang on the grid; a cut-off part stops the flow.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area
