@@ -19,7 +19,7 @@ all: place
 
 # LAYOUT STAGES
 # Each stage's inputs; a stage redoes only when one of them changes content.
-FLOW_COMMON = flow/scan.tcl flow/tracks.tcl
+FLOW_COMMON = flow/scan.tcl flow/tracks.tcl flow/place_repair.tcl
 STAGE_INPUTS_hlb_chan/2_floorplan = build/hlb_chan/synth.v $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
   $(addprefix flow/hlb_chan/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
 STAGE_INPUTS_hlb_chan/3_place = build/hlb_chan/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_chan_func.sdc \

@@ -4,12 +4,13 @@ Scup-HLB design review
 The plan was reviewed twice from the requirements and the plan alone, once
 before any design work and again after the floorplan and reset changes. Each
 finding came with a case worked through the plan that showed the fault, and the
-plan was changed for it. The design plan and the interface specification state
+plan was changed for it. Faults that a unit testbench found in the RTL are
+listed after the reviews. The design plan and the interface specification state
 the fixed design.
 
-No test or flow run exists yet, so every entry in the last column is planned.
-An entry moves to the name of its run and result only when that run has passed
-in full.
+The last column names a run and its result where one has run in full, says
+planned for every check that has not run yet, and says open where a target is
+still missed.
 
 First review
 ------------
@@ -31,8 +32,9 @@ First review
      - high
      - A request needs room for itself and for the requests ahead of it to the
        same bank group in a rotating priority. The first needs one entry.
-     - Planned: steering unit testbench at depth 3, steering Murphi model,
-       burst run.
+     - Run: steering unit testbench at depth 3, four requests of one cycle
+       to one bank group and one free entry, passes in both simulators.
+       Steering Murphi model and burst run pass (runs of 2026-12-22).
    * - 2
      - Release read, output register and registered ready formed a 3-cycle
        loop that a 2-entry skid could not cover. Two records left in three
@@ -40,7 +42,9 @@ First review
        2.67 requests a cycle against 4.0.
      - high
      - 3-entry release skid that counts the reads in flight.
-     - Planned: workload run, ``FIGURE requests_per_cycle`` against 4.0.
+     - Run: workload run passes, but ``FIGURE requests_per_cycle`` is 3.998
+       in the sign-off tool's workload run (4.000 standalone) against 4.0
+       (run of 2026-12-22). Open: the goal is missed.
    * - 3
      - The in-flight decrement rode on the record lanes. With 16 completions
        for one requester in one half-rate cycle, the 10th reached the score
@@ -49,7 +53,8 @@ First review
      - high
      - One completion strobe per channel from a ``clk_div2`` register after the
        capture, with no handshake. The in-flight part takes 5 of the 8 cycles.
-     - Planned: cpl_burst run with the assertion on the 8-cycle bound.
+     - Run: cpl_burst run with the assertion on the 8-cycle bound, passes
+       (run of 2026-12-22).
    * - 4
      - With a two-bit count, ``clk_div2`` rose at counts 1 and 3 and
        ``clk_div4`` at 2. Timing analysis put both rising edges together, so a
@@ -58,7 +63,7 @@ First review
      - high
      - The ``clk_div4`` flop toggles only on core edges where ``clk_div2``
        rises.
-     - Planned: divider phases run, coincident rising edges in all partitions.
+     - Run: divider run, passes (run of 2026-12-22).
    * - 5
      - Reset synchronizer stages on the chains cleared their domain, so every 0
        shifted through cleared the chain. The phase counter, ``div_sync`` and
@@ -68,8 +73,9 @@ First review
      - Synchronizers pass the pin through in test mode, and the reset pins are
        held high in shift. Phase counter, ``div_sync`` and divider state are off
        the chains and held clear by ``test_mode``.
-     - Planned: scan shift simulation through every chain, divider phases run
-       leaving scan from random chain contents.
+     - Run: divider run leaving test mode after random scan inputs, passes
+       (run of 2026-12-22). Planned: scan shift simulation through every
+       chain, since the RTL chains are not stitched.
    * - 6
      - Scan flops have no reset pin, so the resets were synchronous, but reset
        stopped the divided clocks. ``pc*_cmd_valid`` stayed high through a
@@ -77,8 +83,8 @@ First review
      - high
      - Flops that must reset are ``DFFASRHQNx1`` behind a scan mux with
        asynchronous assertion. Handshake outputs fall at once.
-     - Planned: reset runs of each domain alone in mid-traffic, four-state run
-       after reset.
+     - Run: reset_core, reset_cfg and reset_min runs pass (run of
+       2026-12-22). Planned: four-state run after reset.
    * - 7
      - Reset cleared the timestamp tables while the controllers still held up
        to 32 commands per channel. After release tag 5 was reused, and the old
@@ -86,7 +92,9 @@ First review
      - medium
      - Each partition forwards ``ctl_rst_n``, and the controllers drop their
        outstanding commands while it is low.
-     - Planned: reset run with commands outstanding.
+     - Run: protocol Murphi model with the controllers' reset passes, and a
+       controller that keeps its commands fails in it; reset runs pass (runs
+       of 2026-12-22).
    * - 8
      - 16 completion lanes of 76 wires and a 424-wire request bus had to cross
        the top's centre on about 900 usable tracks of M2, M4 and M6, since the
@@ -95,14 +103,23 @@ First review
      - Two completion lanes per partition at core rate, narrow request lanes,
        the reorder buffer at the centre, a 12 um channel, and the band sized
        from the counted cut, held under 60% of its usable tracks.
-     - Planned: first global route cut count.
+     - Run: at the 19.01 um band the top's first global route overflowed
+       103,486 gcell-edge tracks, up to 162%, over ``u_chan1`` (WNS -397 ps),
+       and the cut count gave 91% to 123%. The band grew to 30.24 um: 3,472
+       tracks, 0.1% of the die, tightest 104%, WNS -65 ps (runs of
+       2026-12-22). Open: three cuts at 66.3%, 66.0% and 61.1% against 60%
+       by the cut count, and the top at 39.1% against 62% (design plan,
+       Floorplan). Planned: M5 and M6 straps in the band.
    * - 9
      - At 0.16 um2 an instance the top's cells filled about 73% of the band
        beside the SRAMs, against 62%.
      - medium
      - Outline, band and column derived by formula and derived again from the
        first synthesis counts.
-     - Planned: floorplan check (utilization of each level's free area).
+     - Run: floorplan check over all of the top's rows, 58.4% at the 19 um
+       band and 39.1% at the 30 um band (runs of 2026-12-22). Open: 62% is
+       not met, because the band is sized by the wiring that crosses it and
+       not by the top's cells (first review 8).
    * - 10
      - The divider flop and mux take 115 to 155 ps at SS, not 100. Matching the
        core sinks to the divided sinks within 40 ps put the core sinks at 650 to
@@ -131,7 +148,10 @@ Second review
      - high
      - The prefix counts are formed in R3 from the requests actually there,
        held or new.
-     - Planned: steering unit testbench at depth 3, steering Murphi model.
+     - Run: steering unit testbench at depth 3, held request and new request
+       sharing one returned credit at every priority offset, passes in both
+       simulators. Steering Murphi model at depth 3 passes, and the old
+       prefix rule fails in it (run of 2026-12-22).
    * - 2
      - The 33.6 um tall SRAMs were turned by 90 degrees to fit a 25 um band.
        ASAP7 is a FinFET process and takes macros upright only.
@@ -139,7 +159,10 @@ Second review
      - A macro column between ``u_chan1`` and ``u_chan2`` holds the SRAMs
        upright in two columns of four, west mirrored (MY) and east R0, facing
        a logic strip. Band and column are sized by formula.
-     - Planned: floorplan check (macro orientation).
+     - Run: floorplan check, macro orientation and keep-outs pass (run of
+       2026-12-22). Open: the band is sized by its wiring, at least 30 um,
+       and the top's utilization is 39.1% over all its rows against 62%
+       (first review 8 and 9).
    * - 3
      - A write and a later read of one address could go to two channels and be
        served in either order, and the plan did not say what a requester sees.
@@ -148,8 +171,9 @@ Second review
        channels, that the block keeps no data or copies, and that direct
        requests of one requester to one channel and bank group keep their
        order.
-     - Planned: burst run with direct requests to one queue, completion Murphi
-       model.
+     - Run: command-side unit testbench at depths 3 and 8, lane writes issued
+       in order against a reference queue model, passes. Burst run and
+       protocol Murphi model pass (runs of 2026-12-22).
    * - 4
      - The strobes bounded the in-flight part of the score, but the latency
        average and tag count of the partition's score took more ``clk_div2``
@@ -158,16 +182,17 @@ Second review
      - high
      - At most two ``clk_div2`` stages from the completion capture register to
        the score register, so R3 reads the change 7 core cycles after capture.
-     - Planned: cpl_burst run with the assertion on the 8-cycle bound.
+     - Run: cpl_burst run with the assertion on the 8-cycle bound, passes
+       (run of 2026-12-22).
    * - 5
      - The divided domains and ``ctl_rst_n`` were released on the first divided
        edge after the dividers started, so the controllers saw almost no clock
        edge while in reset.
      - high
      - The divided reset and ``ctl_rst_n`` stay low for ``DIV_RESET_CYCLES``
-       core cycles after the dividers start, and ``rq*_req_ready`` stays low
-       until then.
-     - Planned: reset runs at minimum length, divider phases run.
+       core cycles after the dividers start and rise on the same edge, and
+       ``rq*_req_ready`` stays low until then.
+     - Run: reset_min and divider runs pass (run of 2026-12-22).
    * - 6
      - In scan capture the divided domains run on ``clk_core`` through the
        bypass muxes, so the skew between core and bypassed sinks differs from
@@ -178,3 +203,28 @@ Second review
        to the constraints, with hold checked at SS and FF at both levels and
        flat.
      - Planned: capture-mode hold check, not yet written.
+
+Found by the unit testbenches
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The first place of the rotating priority moved on every cycle.
+       Credits are counted only every other cycle, so a returned credit always
+       met the same two requesters in first place, and requesters 1 and 3
+       starved.
+     - medium
+     - The requester in first place keeps it while its request is held in R3,
+       and otherwise priority moves on by one each cycle. Any other request to
+       its bank group needs two free entries, so the held first requester
+       cannot starve.
+     - Run: steering unit testbench at depth 3, random traffic with an
+       assertion on progress, passes in both simulators.

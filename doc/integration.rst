@@ -68,9 +68,11 @@ The forwarded clocks of all four partitions rise together on the same
 Controllers and ctl_rst_n
 -------------------------
 
-``ctl{q}_rst_n`` falls at once with ``rst_core_n`` and rises on a rising edge of
-both forwarded clocks, 32 core cycles (8 ``clk_div4`` periods) after the
-dividers have started. While it is low a controller must:
+``ctl{q}_rst_n`` falls at once with ``rst_core_n`` and rises 32 core cycles (8
+``clk_div4`` periods) after the dividers start, on an edge where both forwarded
+clocks rise, the same edge on which the partition's own divided reset ends
+(interface specification, Forwarded clocks and reset). While it is low a
+controller must:
 
 - drop every outstanding command, because the block has cleared its tags
 - send no completion (``pc*_cpl_valid`` low)
@@ -79,8 +81,8 @@ dividers have started. While it is low a controller must:
 A completion for a tag that the block has not issued is dropped and counted in
 the partition's tag error register. ``ctl{q}_rst_n`` is timed like a command
 bit, so it may be used with release synchronous to either forwarded clock. In
-test mode it is not a reset, and the controllers must be held by their own test
-control.
+test mode it stays low, but every other output may carry scan data, so the
+controllers must be held by their own test control.
 
 Port budgets
 ------------
@@ -96,18 +98,20 @@ asynchronous, and ``test_mode`` and ``scan_en`` are static in each mode.
 Floorplan facing
 ----------------
 
-- The outline is a 2:1 rectangle, first estimated at about 420 x 210 um and
-  fixed after the first synthesis.
-- North edge: requester ports over the centre in requester order from west to
-  east, ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, and the scan
-  ports of each partition above that partition.
+- The outline is a 2:1 rectangle of 457.920 x 228.960 um, derived from the
+  first synthesis counts with a band of at least 30 um for the top's wiring
+  (design plan, Floorplan).
+- North edge: requester ports over the centre in four 38 um groups in
+  requester order from west to east, 160 um in all, ``clk_core``, ``rst_core_n``, ``test_mode`` and ``scan_en`` at the
+  centre, and the scan ports west of the requester ports.
 - South edge: the controller ports in pseudo-channel order from ``pc00`` at the
   west to ``pc15`` at the east, and each partition's ``ctl{q}_*`` pins at the
   middle of its own four channels.
 - West edge: the ring ports, ``clk_cfg`` and ``rst_cfg_n``.
 - The block routes on M1 to M7. One third of the M7 tracks over the whole
-  outline, a 4 um stripe in every 12 um from the west edge, is left free for
-  the chip network.
+  outline, a 4 um stripe in every 12 um, is left free for the chip network. The
+  stripes are placed from the west edge of the block's SRAMs, not from the
+  block's west edge (design plan, Floorplan).
 - Inside the block static IR drop is held to 3% per rail, 1.5% in each level,
   from the block's M7 supply straps. The chip grid's own drop is not part of
   that figure.
@@ -123,7 +127,8 @@ the five nodes of every block ahead of the target on the chip's ring. Twelve
 blocks make 60 nodes, which the 6-bit hop count covers with 6'h3f kept as the
 mark of a served frame.
 The frame format and registers are in the interface specification
-(Configuration ring).
+(Configuration ring). A read of a window mask needs a gap between its address
+and data bytes, which the ring master must leave, as given there.
 
 Scan ports
 ----------
@@ -132,5 +137,7 @@ The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 0
 to 3 are the top's own chains and bits 4 + 8q to 11 + 8q are those of
 ``u_chan{q}``. No chain crosses a clock domain, and each level's ``clk_cfg``
 domain has its own chain. Shift runs at 100 MHz with ``test_mode`` and
-``scan_en`` high, with every domain but ``clk_cfg`` on ``clk_core``. The ports
-stand in the RTL with their outputs tied low until the chains are stitched.
+``scan_en`` high, with every domain but ``clk_cfg`` on ``clk_core``. The RTL
+ties the scan outputs low, and the layout flow stitches the chains after
+placement. In functional mode the scan inputs must be held and the outputs are
+not read.

@@ -134,7 +134,7 @@ transfer, and no control output is ever unknown after reset.
    * - ``ctl{q}_rst_n``
      - out
      - 1
-     - ``clk_div2``, ``clk_div4``
+     - ``clk_div2``
      - 0
    * - ``cfg_in_valid``
      - in
@@ -158,8 +158,10 @@ transfer, and no control output is ever unknown after reset.
      - 0
 
 The top's ``scan_in`` and ``scan_out`` bits 0 to 3 are the top's own chains,
-and bits 4 + 8q to 11 + 8q are the chains of ``u_chan{q}``, in the order of the
-partition's own scan bits.
+bits 0 to 2 on ``clk_core`` and bit 3 on ``clk_cfg``. Bits 4 + 8q to 11 + 8q are
+the chains of ``u_chan{q}``, in the order of the partition's own scan bits,
+which are 0 to 2 on ``clk_core``, 3 to 5 on ``clk_div2``, 6 on ``clk_div4`` and
+7 on ``clk_cfg``.
 
 Ports of hlb_chan
 -----------------
@@ -187,7 +189,7 @@ is the top's ``pc{4q+c}``. The other ports are these.
    * - ``ctl_rst_n``
      - out
      - 1
-     - ``clk_div2``, ``clk_div4``
+     - ``clk_div2``
      - 0
    * - ``cfg_in_valid``, ``cfg_in_data``
      - in
@@ -262,9 +264,10 @@ Requests
 --------
 
 ``rq{r}_req_ready`` comes from a register. It is high in a cycle when the
-requester's 4-entry skid queue will have at least two free entries after the
-previous cycle's transfers, and the start-up count after ``rst_core_n`` has
-ended. A header is taken in every cycle where valid and ready are both high, up
+start-up count after ``rst_core_n`` has ended and, in the requester's 4-entry
+skid queue, at most two entries were in use after the previous cycle's pop,
+not counting a header taken in that cycle. All four entries can therefore
+fill. A header is taken in every cycle where valid and ready are both high, up
 to one per requester and cycle. The block places no other condition on
 ``rq{r}_req_valid``, which may fall without a transfer. With ready held high
 and no stall the block takes four requests every core cycle.
@@ -324,8 +327,10 @@ request takes the one-hot mask of its direct channel. The rest of the steering
 is the same for both. In R3, for every requester r with a valid request:
 
 - ``prefix[r]`` is the number of valid R3 requests ahead of r in the rotating
-  priority that have the same bank group. Requester 0 has priority 0 after
-  reset, and the first place moves to the next requester every cycle.
+  priority that have the same bank group. Requester 0 has the first place
+  after reset. The requester in first place keeps it while its request is
+  held in R3, and otherwise the first place moves to the next requester at the
+  end of the cycle.
 - ``free[p][bg]`` is the top's credit for the queue less the number of the
   previous cycle's picks for that queue.
 - p is eligible when it is in r's mask and ``free[p][bg] > prefix[r]``.
@@ -344,15 +349,17 @@ Scores
 
 The partition builds a score per channel on ``clk_div2``::
 
-   part_score = sat255( (lat_avg >> (4 + lat_shift)) + occupancy / 4
+   part_score = sat255( (lat_int >> lat_shift) + occupancy / 4
                         + throttle / 4 + outstanding / 2 )
 
 ``lat_avg`` is a 12-bit moving average with 4 fraction bits, reset to 0 and
 updated at every captured completion by ``lat_avg += ((lat << 4) - lat_avg) >>>
 avg_shift``, where ``lat`` is the record's latency field and the shift is
-arithmetic. ``occupancy`` and ``throttle`` are the last captured ``pc_sts``
-fields, ``outstanding`` is the number of tags in use (0 to 32), and every
-division rounds down. ``lat_shift`` and ``avg_shift`` are partition registers.
+arithmetic. ``lat_int`` is its integer part (``lat_avg[11:4]``). ``occupancy``
+and ``throttle`` are the last captured ``pc_sts`` fields, ``outstanding`` is
+the number of tags in use (0 to 32), which takes issues and frees one
+``clk_div2`` cycle late, and every division rounds down. ``lat_shift`` and
+``avg_shift`` are partition registers.
 The score register changes at most two ``clk_div2`` stages after the capture of
 the completion that changed it.
 
@@ -412,13 +419,20 @@ command per ``clk_div2`` cycle.
      - reorder-buffer slot, for tracing at the controller
 
 The scheduler of each channel looks at the heads of its four bank-group queues
-and takes them in round-robin order over bank groups. With the bank-aware
-setting on, a head is passed over while its bank is marked busy in the last
-captured status or while 8 commands to its bank are outstanding. A command is
-issued only while a tag is free and the command register is not holding an
-unaccepted command, and it takes the lowest free tag. A request written into an
-empty queue can be issued on the first ``clk_div2`` edge at least one core
-cycle after its write.
+and takes them in round-robin order over bank groups, starting at bank group 0
+after reset. The order moves on only when a command is issued. With the
+bank-aware setting on, a head is passed over while its bank is marked busy in
+the last captured status or while 8 commands to its bank are issued and not
+completed, an issue of the previous cycle included. When an issue and a
+completion to a bank meet at a count of 7, the bank reads full for one extra
+cycle. A command is issued only while a tag is free and the command register is
+not holding an unaccepted command, and it takes the lowest free tag.
+
+The partition registers a request lane on the first core edge after the top's
+lane register loads and writes the queue on the second. A request written into
+an empty queue on core edge W can be issued on a ``clk_div2`` edge X only if X
+is at least three core edges after W, because the queue's head valid and head
+bank are ``clk_div2`` registers.
 
 ``pc{p}_cpl_valid`` and ``pc{p}_cpl`` are sampled on every ``clk_div2`` edge.
 There is no ready, and the partition takes one completion per channel and
@@ -455,12 +469,14 @@ bypass muxes. They are low until the divider starts, both rise on the same core
 edge, and all eight forwarded clocks of the block are in phase. In test mode
 they carry ``clk_core``.
 
-``ctl{q}_rst_n`` falls at once when ``rst_core_n`` is asserted and rises
-``DIV_RESET_CYCLES`` core cycles after the divider starts, on a rising edge of
-both forwarded clocks. The controller must drop every outstanding command while
-it is low and must send no completion then, so no completion can return for a
-tag that the reset has cleared. It may be used as a reset with asynchronous
-assertion and release synchronous to either forwarded clock.
+``ctl{q}_rst_n`` comes from a ``clk_div2`` register. It falls at once when
+``rst_core_n`` is asserted and rises exactly ``DIV_RESET_CYCLES`` (32) core
+cycles after the divider starts, on the edge where both forwarded clocks rise,
+the same edge on which the partition's divided domains leave reset. In test
+mode it stays low. The controller must drop every outstanding command while it is low and
+must send no completion then, so no completion can return for a tag that the
+reset has cleared. It may be used as a reset with asynchronous assertion and
+release synchronous to either forwarded clock.
 
 Partition boundary
 ------------------
@@ -513,8 +529,10 @@ Credits and strobes
 ``top_credit{c}_valid`` is high for one ``clk_div2`` cycle when an entry of
 queue ``top_credit{c}_bg`` of channel c was freed by an issued command, at most
 once per channel and cycle. ``top_done{c}`` is high for one ``clk_div2`` cycle
-when a completion was captured on ``pc{c}_cpl`` in the previous cycle. It comes
-from the register right after the capture register and has no handshake.
+when a completion was captured on ``pc{c}_cpl`` in the previous cycle and
+completed its command. It comes from the register right after the capture
+register and has no handshake. A completion that is dropped for its tag (see
+Controller ports) raises no ``top_done``.
 ``top_score{c}`` is the partition score.
 
 Completion lanes
@@ -522,9 +540,14 @@ Completion lanes
 
 ``top_cpl{k}_valid``, ``top_cpl{k}_tag`` and ``top_cpl{k}_rec`` come from
 registers and ``top_cpl{k}_ready`` from a top register. Once valid is high the
-lane holds its tag and record until a core edge with ready high. Each lane picks
-among its four channels' completed records in round-robin order. The tag is the
-request's reorder-buffer tag and the record has bits [23:22] at 0.
+lane holds its tag and record until a core edge with ready high.
+
+Each channel offers its completed records one at a time, in round-robin order
+over its tags. The two lanes are filled in round-robin order over the four
+channels, lane 0 first, and each channel's offer is taken at most once per
+``clk_div2`` cycle. The tag is the request's reorder-buffer tag. The record
+carries the local channel in bits [21:20] and has bits [23:22] at 0, which the
+top fills in with the partition number.
 
 ``top_div_sync`` is high in one core cycle in four, as described in the design
 plan (Clocks and modes). A partition's divider starts only from it and ignores
@@ -552,7 +575,8 @@ stays high.
    * - [19:17]
      - status from the controller completion
    * - [23:20]
-     - pseudo-channel p, [23:22] filled in by the top
+     - pseudo-channel p, [21:20] local channel c from the partition and
+       [23:22] partition q from the top
    * - [31:24]
      - latency in ``clk_div2`` cycles from the edge that loaded the command
        into the command register to the edge that captured its completion,
@@ -561,7 +585,9 @@ stays high.
      - completion info (``pc_cpl[39:8]``)
 
 Note that the latency includes the time a command waits for
-``pc{p}_cmd_ready``.
+``pc{p}_cmd_ready``. It is taken from a 16-bit ``clk_div2`` count, so a command
+outstanding for more than 65,535 ``clk_div2`` cycles reports its latency
+modulo 65,536, saturated at 255.
 
 Configuration ring
 ------------------
@@ -646,10 +672,17 @@ The top keeps the last written low byte with its window number. Writing the
 high byte of window w writes the mask with that low byte if it was written for
 window w. Otherwise nothing is written and the mask write error is set. A mask
 with no member or with more than 8 members is not written and sets the error as
-well. The new mask is used by R2 within 4 core cycles after the high byte's
-``clk_cfg`` edge. A read returns the value that the window's mask held in one
-core cycle between the frame's B1 and B2, never a mix of the values before and
-after a rewrite. For a stable read, clear the rewriter enable first.
+well. The new mask is used by R2 within 6 core cycles after the high byte's
+``clk_cfg`` edge.
+
+A read of a mask byte (0x40 to 0xbf) returns a snapshot that a handshake
+between ``clk_cfg`` and ``clk_core`` fetches from the table after the address
+byte. The ring master must therefore leave at least 12 ``clk_cfg`` cycles
+between the frame's B1 and B2 as they reach the top node, with cycles of valid
+low between them. Every node registers each byte, so this spacing is the one at
+``cfg_in``. The read then returns the value that the window's mask held in one
+core cycle between B1 and B2, never a mix of the values before and after a
+rewrite. For a stable read, clear the rewriter enable first.
 
 .. list-table:: Partition registers (node q + 1)
    :header-rows: 1
@@ -681,6 +714,10 @@ after a rewrite. For a stable read, clear the rewriter enable first.
      - 0
      - completions for tags that were not outstanding, saturating at 255,
        cleared by ``rst_core_n``
+
+Unused bits of these registers read as 0. The tag error count is kept in
+``clk_div2`` and copied to the ring register by a handshake, so a read can lag
+the latest error by one round of that handshake.
 
 Where requests meet
 -------------------
@@ -730,9 +767,11 @@ Completion write and release of one slot
    an SRAM never sees a read and a write of one address in one cycle.
 
 A ring write to a window while it is being rewritten
-   If a ring write of a window mask reaches the table in any cycle of a visit
-   to the same window from the mask read up to the swap (cycles 0 to 17), the
-   ring write stands and the swap is dropped. Otherwise the later one stands.
+   A ring write reaches the table one core cycle after the ring crossing's
+   write pulse. If it reaches the table in any cycle of a visit to the same
+   window from the mask read up to the swap (cycles 0 to 17), the ring write
+   stands and the swap is dropped. A write refused for its member count drops
+   the swap as well. Otherwise the later one stands.
 
 Resets
 ------
@@ -766,14 +805,16 @@ start-up runs as follows:
 
 #. The top's phase counter starts at 0 in the first cycle after its release.
 #. ``top_div_sync`` is high in the first cycle with count 3 that is at least
-   ``DIV_SYNC_FIRST`` cycles after the release, and in every fourth cycle from
-   then on.
+   ``DIV_SYNC_FIRST`` cycles after the release, which is 11 core cycles after
+   the release, and in every fourth cycle from then on.
 #. Each divider starts on the core edge after its registered copy of
-   ``top_div_sync`` is high, and both divided clocks rise on that edge.
+   ``top_div_sync`` is high, and both divided clocks rise on that edge. It is
+   the edge that starts a cycle with count 1.
 #. ``DIV_RESET_CYCLES`` core cycles later, on an edge where both divided clocks
-   rise, the divided domains and ``ctl{q}_rst_n`` leave reset.
-#. The top's start-up count, which runs from its first ``div_sync``, ends no
-   earlier than that edge, and ``rq{r}_req_ready`` rises only after it.
+   rise, the divided domains leave reset and ``ctl{q}_rst_n`` rises.
+#. The top's start-up count runs from its first ``div_sync`` and ends
+   ``DIV_RESET_CYCLES + 3`` core cycles (35) after it. The first
+   ``rq{r}_req_ready`` is high one cycle after that.
 
 ``rq{r}_req_ready`` rises within 64 core cycles of the rise of ``rst_core_n``.
 A request presented in the first cycle after the pin rises is not taken, because
@@ -829,8 +870,14 @@ Test mode
 
 While ``test_mode`` is 1 the divided domains run on ``clk_core``, the forwarded
 clocks carry ``clk_core``, the dividers are held stopped and the reset
-synchronizers pass the pins straight through. ``ctl{q}_rst_n`` and every
-functional output may then carry scan data, so the controllers must be in their own
-test mode or reset. After ``test_mode`` returns to 0, a ``rst_core_n`` pulse of
-the minimum length starts the block as after any reset, and all dividers start
-on one ``div_sync``.
+synchronizers and the divided reset pass the pins straight through.
+``ctl{q}_rst_n`` comes from a register off the scan chains whose input
+``test_mode`` clears, so it is low from the second core edge in test mode on.
+Every other functional output may carry scan data, so the controllers must be
+in their own test mode or reset.
+
+``test_mode`` also clears the count of the divided reset. After ``test_mode``
+returns to 0 the divided domains therefore stay in reset until
+``DIV_RESET_CYCLES`` core cycles after the dividers restart. A ``rst_core_n``
+pulse of the minimum length starts the block as after any reset, and all
+dividers start on one ``div_sync``.

@@ -22,29 +22,109 @@ We build and sign off two levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 18 12
+   :widths: 12 46 26 12
 
    * - Level
      - Contains
-     - Estimate
+     - Size at ``BG_QUEUE_DEPTH`` 5
      - Cell ceiling
    * - ``hlb_chan``
      - one channel partition with four pseudo-channels, placed four times
        (``u_chan0`` to ``u_chan3``)
-     - 67,000 instances
+     - 55,714 cells in synthesis, 66,359 instances placed at 98.496 x
+       179.280 um
      - 134,000
    * - ``hlb_top``
      - requester side, steering, window table, reorder buffer with its 8
        SRAMs, configuration ring node, phase counter, the four ``hlb_chan``
        macros
-     - 30,000 own instances
+     - 41,915 own cells in synthesis
      - 60,000
 
 The sizing parameter is ``BG_QUEUE_DEPTH``, the number of entries of each
-bank-group queue (planned 8, accepted 3 to 10). Every other size is fixed. After
-the first synthesis the parameter is set to the value whose partition count as
-placed lies nearest 67,000, and the estimates in this plan are replaced by the
-synthesis counts.
+bank-group queue (accepted 3 to 10). Every other size is fixed. After the first
+synthesis the parameter is set to the depth whose partition, as placed, lies
+nearest the planned 67,000 instances. Synthesis runs on the SS libraries before
+scan insertion. A placed count includes the scan flop swap, the well taps and
+the repair after global placement.
+
+.. list-table:: First synthesis and placement
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Depth
+     - ``hlb_chan`` cells, synthesis
+     - ``hlb_chan`` instances, placed (run of 2026-12-22)
+     - ``hlb_top`` own cells, synthesis
+   * - 8
+     - 71,097
+     - not placed
+     - 43,497
+   * - 6
+     - 59,956
+     - 71,578
+     - not recorded
+   * - 5
+     - 55,714
+     - 66,333
+     - 41,915
+
+Depth 5 lies nearest 67,000, so ``BG_QUEUE_DEPTH`` is 5. The top's own logic
+came to about 42,000 cells and not to the 30,000 instances of the first
+estimate. The depth was chosen on a partition of 95.040 x 185.760 um. Reshaped
+to 98.496 x 179.280 um for the top's band (see Floorplan), the partition placed
+at 66,359 instances (run of 2026-12-22). The floorplan below is derived from the synthesis counts at depth 5,
+which are these by kind.
+
+.. list-table:: Synthesis counts by kind at depth 5
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - ``hlb_chan`` cells
+     - ``hlb_chan`` um2
+     - ``hlb_top`` cells
+     - ``hlb_top`` um2
+   * - flops
+     - 19,460
+     - 5,674.6
+     - 6,227
+     - 1,815.9
+   * - reset flops
+     - 1,523
+     - 577.3
+     - 3,600
+     - 1,364.7
+   * - clock gates
+     - 336
+     - 88.2
+     - 0
+     - 0
+   * - SRAMs
+     - 0
+     - 0
+     - 8
+     - 2,201.5
+   * - partitions
+     - 0
+     - 0
+     - 4
+     - not counted
+   * - buffers
+     - 101
+     - 30.8
+     - 42
+     - 6.4
+   * - logic
+     - 34,294
+     - 4,024.3
+     - 32,034
+     - 3,186.2
+   * - total
+     - 55,714
+     - 10,395.2
+     - 41,915
+     - 8,574.7
 
 .. list-table:: Fixed sizes
    :header-rows: 1
@@ -115,7 +195,20 @@ The top handles a request in five stages of one core cycle each.
      - Steering, second cycle. Picks registered onto the four request lanes,
        credits, in-flight counts and scores updated.
 
-The steering loop is the hardest unit and is designed first. R3 reads the
+``rq*_req_ready`` is set for the next cycle when the start-up count has ended
+(``start_done``) and at most two skid entries are in use after this cycle's pop,
+not counting this cycle's push. A registered ready must leave room for the push
+of this cycle and of the next, and this rule lets all four entries fill.
+
+The reorder buffer registers the allocation strobe (``rob_alloc``) and moves its
+pointer a cycle later. Its room flag is a register, set while at most 254 slots
+are in use, so it looks one allocation ahead and needs nothing from the current
+cycle's request path. All 256 slots can still fill.
+
+Steering loop
+~~~~~~~~~~~~~
+
+The steering loop is the hardest unit and was designed first. R3 reads the
 registered score vector (16 x 8 bits), each requester's mask, the credit
 counters and the previous cycle's picks. A channel is eligible for a request if
 it is in the request's mask and its queue for the request's bank group has room
@@ -127,6 +220,19 @@ cycle's picks, which are still in R4. Credits are therefore exact, no queue
 overflows, the first request in priority needs one free entry, and the loop
 makes progress at every queue depth from 3 to 10.
 
+The requester in first place keeps it while its request is held in R3.
+Otherwise the first place moves on by one requester every cycle. A first place
+that moved in every cycle starved requesters 1 and 3 in the steering unit
+testbench. Credits are counted only every other cycle, so a freed entry always
+met the same two requesters in first place. A held first requester cannot
+starve, because any other request to the same bank group needs at least two
+free entries of a queue and so leaves it the last one.
+
+Credits and the count of requests ahead are thermometer codes. R4 keeps the
+previous cycle's picks per queue as a one-hot count, and the free count is the
+credit code shifted by that count, so ``free = credit - picks`` needs no adder
+and ``free > prefix`` needs no comparator.
+
 The choice is the eligible channel with the lowest top score, ties going to the
 lower channel number. One 16 x 16 comparator matrix on the scores is shared by
 the four requesters, and each requester's winner is an AND across its masked
@@ -135,6 +241,12 @@ R2 stall behind it. Requests of one cycle may pick the same channel, and each
 partition queue takes up to four writes a cycle. The credit check in series
 with the select is about 26 gate levels, so the loop is the one place where we
 plan SLVT cells. SLVT must stay at most 32% of the cells at each level.
+
+The score registers have no reset, which keeps the slow reset flop off the
+comparator matrix. They load in every cycle, also during reset, and no request
+reaches R3 before they hold a value. The completion strobe arrives late in the
+cycle, so both scores, with and without the strobe's decrement, are formed ahead
+and the strobe only selects one.
 
 Completion path
 ---------------
@@ -155,23 +267,41 @@ cycle. The lanes of ``u_chan0`` and ``u_chan1`` are merged on the west side of
 the reorder buffer and those of ``u_chan2`` and ``u_chan3`` on the east side,
 and each merge passes at most one record per requester and cycle. Each requester
 owns two SRAMs, even slots in one and odd slots in the other, so it can take a
-west and an east record in one cycle if their slot parities differ. A lane that
-is not taken keeps its ready low, and the partition holds the record in its
-timestamp-table entry meanwhile, so a controller completion is never lost.
+west and an east record in one cycle if their slot parities differ. On equal
+parity the west and east halves take turns. The SRAM write port is driven from a
+register after the centre merge. A lane that is not taken keeps its ready low,
+and the partition holds the record in its timestamp-table entry meanwhile, so a
+controller completion is never lost.
 
 Release reads the head slot when its valid bit is set into a 3-entry output
 skid that counts the reads in flight. With ``rq*_cpl_ready`` held high one
 record per cycle leaves each requester. ``rq*_cpl_valid`` and ``rq*_cpl_rec``
-come from registers, and ``rq*_cpl_ready`` goes only into a register.
+come from registers, and ``rq*_cpl_ready`` only loads the output register and a
+popped flag. The skid pointers take the pop one cycle later, so the next record
+is chosen from registers alone.
 
 Window rewriter
 ---------------
 
-Every 64 core cycles the rewriter visits the next window. Unless the window is
-pinned, it swaps the member with the highest top score for the non-member with
-the lowest, if the non-member is lower by more than the hysteresis. A window
-keeps its member count, at most 8. The reset contents and the rules for ties
-and for ring writes are in the interface specification.
+Every 64 core cycles the rewriter visits the next window, and its window pointer
+moves on whether the rewriter is enabled or not. It reads the window's mask in
+cycle 0 of the visit, samples channel c's top score in cycle 1 + c and decides
+in cycle 17. Unless the window is pinned, it swaps the member with the highest
+top score for the non-member with the lowest, if the non-member is lower by more
+than the hysteresis. A window keeps its member count, at most 8.
+
+A ring write of a mask reaches the table one core cycle after the crossing's
+write pulse (``cfg_mask_write``), because the write is registered first to keep
+the member count check off the table's enables. Any ring write to the visited
+window that lands between the visit's mask read and its decision drops that
+visit's swap, so the ring value stands. The reset contents and the rules for
+ties are in the interface specification (Windows).
+
+A ring read of a window mask returns a snapshot that a handshake between
+``clk_cfg`` and ``clk_core`` fetches from the table. The snapshot needs at least
+12 ``clk_cfg`` cycles between the frame's address byte and its data byte at the
+top node, which the interface specification states as a rule for the ring
+master. A copy of the table kept in ``clk_cfg`` would remove the rule.
 
 Channel partition
 -----------------
@@ -221,6 +351,55 @@ synchronous, so these crossings have one core period each and use no
 synchronizer. Credits, completion strobes and scores leave on ``clk_div2``
 registers and are captured by the top on ``clk_core``.
 
+Command side
+~~~~~~~~~~~~
+
+- A queue entry holds the 83 lane bits above the bank group (lane bits
+  [86:4]).
+- Write and read positions are one-hot, each with a lap bit, so the fill state
+  needs no count.
+- The head valid and head bank of each queue are ``clk_div2`` registers, so the
+  scheduler works from ``clk_div2`` registers alone. An entry written on core
+  edge W can therefore be issued on a divided edge X only if X is at least
+  W + 3 core edges.
+- The round robin over bank groups starts at bank group 0 after reset and moves
+  only when a command is issued.
+- The bank occupancy counters take an issue one cycle late, to keep them off the
+  late issue path, and add the pending issue into ``bank_full``. A bank
+  therefore reads full for one extra cycle when an issue and a completion to it
+  meet at a count of 7.
+
+Completion side
+~~~~~~~~~~~~~~~
+
+- The issue time is a 16-bit ``clk_div2`` count, one counter per partition. The
+  latency counts ``clk_div2`` edges from the edge that loads ``pc_cmd`` to the
+  edge that captures ``pc_cpl``. It saturates at 255 in the record, but the
+  count wraps for a command outstanding for more than 65,535 cycles (see Known
+  weaknesses).
+- A completion for a tag with no command awaiting completion is dropped and
+  counted, and it raises no ``top_done``.
+- The outstanding-tag count of the score takes issues and frees one
+  ``clk_div2`` cycle late.
+- Held records of a channel are offered one at a time, in round-robin order
+  over the tags. The lane arbiter takes each channel's offer at most once per
+  ``clk_div2`` cycle and fills the two lanes in round-robin order over the
+  channels, lane 0 first.
+- The partition writes its local channel into record bits [21:20] and leaves
+  [23:22] at 0 for the top, which fills in the partition number at its merge.
+- The score's latency term is the integer part of the moving average shifted
+  right by ``lat_shift``.
+
+Configuration
+~~~~~~~~~~~~~
+
+``lat_shift`` and ``avg_shift`` have 3 bits and the scheduler control 1 bit.
+Unused bits and unused addresses read as 0. The ring values reach ``clk_div2``
+by a toggle handshake, and once after every divided reset. The tag error count
+is 8 bits, saturates in ``clk_div2`` and is cleared by ``rst_core_n``. It
+reaches the ring register in ``clk_cfg`` by a toggle and acknowledge pair that
+sends the count again after every acknowledge.
+
 Clocks and modes
 ----------------
 
@@ -265,34 +444,50 @@ Each partition has one divider on ``clk_core``. The ``clk_div2`` flop toggles on
 every core edge while it runs, and the ``clk_div4`` flop toggles only on core
 edges where the ``clk_div2`` flop rises, so both divided clocks rise on the same
 core edge. The outputs pass through the bypass muxes (``test_mode`` selects
-``clk_core``), and the generated clocks are defined on the mux outputs, never
-on a register. The mux outputs are also forwarded to the controllers as
-``ctl_clk_div2`` and ``ctl_clk_div4``.
+``clk_core``) and are forwarded to the controllers as ``ctl_clk_div2`` and
+``ctl_clk_div4``.
+
+The generated clocks stand on the bypass mux cells' outputs
+(``u_divider.u_div2_mux.u_mux/Y`` and ``u_divider.u_div4_mux.u_mux/Y``), never
+on a register, because a generated clock on a register output stops the clock
+tree builder. At the top a partition is a hardened macro, so ``clk_div2`` and
+``clk_div4`` stand on the partition pins ``u_chan*/ctl_clk_div2`` and
+``u_chan*/ctl_clk_div4``, the nearest pins to the muxes that the top can name.
+All eight dividers start on one core edge, so each divided clock is one clock
+over the four partitions. The forwarded clocks are generated clocks on the
+``ctl`` output ports, and the controller ports are timed to them.
 
 The eight dividers stay in phase because none of them runs freely. The top owns
 a two-bit phase counter that counts from its reset release and drives
 ``top_div_sync`` from one register in every cycle where the count is 3, from
-``DIV_SYNC_FIRST`` cycles after the release on. Each partition registers it once
-at its input, with the same depth in every partition, and a stopped divider
-starts on the following core edge. Both divided clocks therefore rise at the
-start of every cycle where the top's count is 1, and ``clk_div2`` also at count
-3, in all partitions. The top uses the same count to sample the divided-domain
-signals once each. The phase counter, ``top_div_sync``, the divider counts and
-run flags are plain flops kept off the scan chains, like the synchronizers.
-``rst_core_n`` clears them and ``test_mode`` holds the run flags clear, so after
-a reset and after leaving scan all dividers start on the next ``div_sync``.
+``DIV_SYNC_FIRST`` cycles after the release on. The first ``div_sync`` comes 11
+core cycles after the release. Each partition registers it once at its input,
+with the same depth in every partition, and a stopped divider starts on the
+following core edge. Both divided clocks therefore rise on the core edge that
+starts every cycle where the top's count is 1, and ``clk_div2`` also at count 3,
+in all partitions. The top uses the same count to sample the divided-domain
+signals once each. ``rst_core_n`` clears the phase counter, ``top_div_sync``
+and the divider state, and ``test_mode`` holds them clear, so after a reset and
+after leaving scan all dividers start on the next ``div_sync``.
 
 The crossings between ``clk_core`` and the divided clocks are timed as single
-periods and need no exception. The only exceptions are these:
+periods and need no exception. The exceptions are these:
 
 - ``clk_cfg`` is asynchronous to the other clocks. Configuration values cross
-  by a toggle handshake through ``hlb_sync`` while the source register holds
-  still, so the clock groups are declared asynchronous.
-- The reset pins are asynchronous. The path from a reset pin to the clear pins
-  and to the first synchronizer stage is false, and the release is timed from
-  the synchronizer output.
+  by toggle handshakes through ``hlb_sync`` while the source register holds
+  still. The paths between ``clk_cfg`` and ``clk_core`` at the top, and between
+  ``clk_cfg`` and ``clk_div2`` in a partition, are bounded at one core period
+  (952 ps) so that the held word arrives within a period of its toggle, and
+  their hold is not checked.
+- The reset pins are asynchronous. The path from each pin is bounded at one
+  period of its clock (952 ps for ``rst_core_n``, 10 ns for ``rst_cfg_n``), so
+  the pin reaches every first synchronizer stage at both levels within a
+  period, and hold is not checked from the pins. The release is timed from the
+  synchronizer output.
 - ``test_mode`` and ``scan_en`` are constant in each mode and are set by case
-  analysis.
+  analysis. In ``func`` ``scan_en`` is held at 0.
+- At the top, the partitions' controller ports and divided-clock scan outputs
+  get multicycle paths over the divided period (see Port budgets).
 
 Resets
 ------
@@ -305,18 +500,31 @@ scan flops. Both resets are asserted asynchronously, so the divided domains
 clear although their clocks stop, and the handshake outputs fall at once. Each
 domain releases through its own two-stage synchronizer.
 
-After the dividers start, each partition holds its divided-domain reset and
-``ctl_rst_n`` low for ``DIV_RESET_CYCLES`` core cycles, which is 8 ``clk_div4``
-periods and 16 ``clk_div2`` periods. The count runs in the core domain and ends
-on a core edge where both divided clocks rise, the same edge in every
-partition. The controllers therefore see clock edges during their reset. The
-top keeps its own copy of the count from its first ``div_sync`` and holds every
-``rq*_req_ready`` low until it ends, so no request reaches a partition in reset.
+After the dividers start, each partition holds its divided-domain reset low for
+``DIV_RESET_CYCLES`` core cycles, which is 8 ``clk_div4`` periods and 16
+``clk_div2`` periods. The count runs in the core domain and ends on a core edge
+where both divided clocks rise, the same edge in every partition. The
+controllers therefore see clock edges during their reset. ``ctl_rst_n`` comes
+from a ``clk_div2`` register that is cleared by the synchronized core reset and
+samples the divider's release one divided cycle ahead (``release_next``). It
+therefore rises exactly ``DIV_RESET_CYCLES`` core cycles after the divider
+starts, on the edge where both divided clocks rise, the same edge on which the
+partition's divided reset ends. In test mode it stays low. From a ``clk_core``
+register it had too little time against its 690 ps output budget.
 
-While ``test_mode`` is 1 the reset synchronizers pass the pin straight through,
-and the tester holds both reset pins high during shift, so a chain never clears
-itself. The minimum reset lengths, 32 ``clk_core`` cycles for ``rst_core_n`` and
-4 ``clk_cfg`` cycles for ``rst_cfg_n``, are given with their reasons in the
+The top keeps its own start-up count from its first ``div_sync``. It ends
+``DIV_RESET_CYCLES + 3`` core cycles (35) after that ``div_sync`` and sets
+``start_done``, and the first ``rq*_req_ready`` follows one cycle later. With
+the first ``div_sync`` 11 core cycles after the top's release, no request
+reaches a partition in reset.
+
+While ``test_mode`` is 1 the reset synchronizers and the divided reset pass the
+pin straight through, and the tester holds both reset pins high during shift,
+so a chain never clears itself. ``test_mode`` also clears the divided reset
+release and its count. After leaving shift the divided domains therefore stay
+in reset until ``DIV_RESET_CYCLES`` core cycles after the dividers restart. The
+minimum reset lengths, 32 ``clk_core`` cycles for ``rst_core_n`` and 4
+``clk_cfg`` cycles for ``rst_cfg_n``, are given with their reasons in the
 interface specification (Resets).
 
 Floorplan
@@ -328,7 +536,17 @@ controllers. Between ``u_chan1`` and ``u_chan2`` a macro column holds the eight
 SRAMs. The top's band runs above the partitions under the north edge and holds
 the requester skids, the steering loop and the window table at its centre and
 the ring node at its west end. A 12 um plain routing channel separates the band
-from the partitions and the column.
+from the partitions and the column, and plain channels separate the partitions
+and the column from their neighbours in the row.
+
+The partitions sit at y = 6.48 um, above a south strip of 24 rows that holds the
+controller ports' buffers and the wires from the partition pins to the top's
+pins. Their origins lie on a 1.728 um grid in x, which every vertical track
+pitch (M3 36 nm, M5 48 nm, M7 64 nm) and the 54 nm site width divide, so the
+partitions' pins land on the top's tracks. The top's rows are cut around the
+SRAMs with their 1 um keep-outs and removed from the plain channels, so the
+top's cells sit in the band, in the column around the SRAMs and in the south
+strip.
 
 ASAP7 is a FinFET process, so macros are placed upright only (R0, R180, MX, MY)
 and never turned by 90 degrees. A ``fakeregfile_128x64`` is 8.36 um wide and
@@ -339,14 +557,18 @@ east, the east column is R0 with its pins facing west, and a logic strip
 between them holds the SRAM registers of the reorder buffer. Row r, counted
 from the north, holds requester r's two SRAMs facing each other, the even slots
 west and the odd slots east. The stack sits at the north end of the column,
-where the completion lanes come in from the channel.
+where the completion lanes come in from the channel. Each SRAM stands on the
+site grid in x and on a 2.16 um grid in y that both the rows and the M4 tracks
+divide, so its pins sit on tracks.
 
 Derivation
 ~~~~~~~~~~
 
-All sizes here are first estimates. They rest on the instance estimates of the
-levels table and on about 0.16 um2 an instance after scan swap, and are derived
-again from the first synthesis counts.
+The sizes below are derived from the synthesis counts at depth 5 by the sizing
+script of the flow, which writes them into both levels' floorplan settings. The
+first estimates, from 67,000 and 30,000 instances at about 0.16 um2 each, and
+the first derivation with a 19 um band are superseded and kept in the last
+table for comparison.
 
 .. list-table:: Quantities
    :header-rows: 1
@@ -354,70 +576,102 @@ again from the first synthesis counts.
 
    * - Symbol
      - Meaning
-     - Estimate
-   * - N_chan, N_top
-     - instances of a partition, own instances of the top
-     - 67,000, 30,000
-   * - a
-     - cell area per instance after scan swap
-     - 0.16 um2
+     - Value
+   * - A_chan, A_top
+     - cell area after scan swap of a partition and of the top's own logic,
+       without the SRAMs
+     - 12,013.7 um2, 7,299.5 um2
    * - U_chan, U_top
      - utilization targets of the partition and the top
      - 0.68, 0.62
+   * - x_g
+     - grid of the partition origins in x
+     - 1.728 um
    * - w_s, h_s
      - SRAM width and height
      - 8.36 um, 33.6 um
    * - k
      - keep-out around each SRAM
      - 1 um
-   * - w_strip
-     - logic strip between the SRAM columns
-     - 12 um
+   * - w_col
+     - SRAM column, two SRAMs with keep-outs and the logic strip between them
+     - 32.832 um (19 x_g)
    * - s
      - strip between the partitions and the south edge
-     - 4 um
+     - 6.48 um (24 rows)
    * - c
      - plain channel between the row and the band
      - 12 um
    * - g
      - plain channel between neighbours in the row
-     - 6 um
+     - 6.912 um (4 x_g)
    * - e
      - margin at the west and east edges
-     - 2 um
+     - 1.728 um (x_g)
+   * - m
+     - margin under the north edge
+     - 0.96 um
+   * - h_min
+     - least band height, set by the first global route (below)
+     - 30 um
 
-The free area of a level is its core less the partitions, the SRAMs with their
-keep-outs and the plain channels, which carry placement blockages. Taken
-literally as the core less only the macros and partitions, the top's free area
-in this floorplan would be at least about 15,400 um2 even with no band, so the
-top could not exceed about 31% at the estimated cell count. The CI floorplan check measures utilization over the free area as
-defined here.
+The cell area adds the scan swap to the synthesized area, less the SRAMs. A
+plain flop becomes an ``SDFHx1`` of 1.35 um in place of a ``DFFHQNx1`` of 1.08
+um, and a reset flop gets an ``AO22x1`` scan mux of 0.486 um, in rows of 0.27
+um::
 
-The partition has no macros, so its area follows from its own target::
+   A = area - SRAM area + n_flop * 0.0729 + n_reset_flop * 0.1312
+   A_chan = 10,395.2 + 19,460 * 0.0729 + 1,523 * 0.1312 = 12,013.7 um2
+   A_top = 8,574.7 - 2,201.5 + 6,227 * 0.0729 + 3,600 * 0.1312 = 7,299.5 um2
 
-   A_chan = N_chan * a / U_chan = 67,000 * 0.16 / 0.68 = 15,765 um2
+The free area of a level is all of its rows: its core less the partitions, the
+SRAMs with their keep-outs and the plain channels, which carry no rows. For the
+top that is the band, the column less the SRAMs and keep-outs, and the south
+strip. The floorplan check measures utilization over this area. The sizing
+script leaves the south strip out of its own figure, so its utilization reads
+higher than the check's.
 
-The column is as tall as the partitions::
+The partition has no macros, so its area follows from its own target, with its
+height in whole pairs of rows (0.54 um)::
 
-   w_col = 2 * (w_s + 2k) + w_strip = 2 * 10.36 + 12 = 32.7 um
+   w_chan * h_chan >= A_chan / U_chan = 12,013.7 / 0.68 = 17,667 um2
+
+The column is as tall as the partitions, and the SRAM stack is four SRAMs with
+their keep-outs::
+
+   w_col = 2 * (w_s + 2k) + w_strip, 19 grid steps for a strip of about 12 um
    h_stack = 4 * (h_s + 2k) = 142.4 um
 
 The outline follows from the row and from the height of its parts::
 
    W = 2e + 4 * w_chan + 4g + w_col
-   H = s + h_chan + c + h_band
-   W = 2H
-   w_chan * h_chan = A_chan
+   H = W / 2
+   h_band = H - s - h_chan - c - m
 
-The band height is the larger of two values. The first fills the top's free
-area at its target::
+The sizing script's free area, band and column only, and its utilization are::
 
-   W * h_band + (w_col * h_chan - 8 * (w_s + 2k) * (h_s + 2k)) = N_top * a / U_top
+   F_top = (W - 2e) * h_band + w_col * h_chan - 8 * (w_s + 2k) * (h_s + 2k)
+   u_top = A_top / F_top
 
-which gives h_band of about 11.7 um at the estimate. The second carries the
-horizontal wires that cross the band and the channel beside the column, since
-the top has only vertical M7 over a partition and all of its east-west wiring
-between the halves runs in the band and the channel.
+The script steps w_chan over the grid, takes h_chan from the partition's area,
+skips every width whose band is lower than h_min and keeps the width whose
+u_top lies nearest U_top. That is 57 grid steps::
+
+   w_chan = 98.496 um, h_chan = 179.280 um (17,658.4 um2, 68%)
+   W = 457.920 um, H = 228.960 um, h_band = 30.240 um
+   F_top = 16,679 um2, u_top = 43.8%
+
+Over all of the top's rows, south strip included, the floorplan check measures
+39.1% (run of 2026-12-22). The top's 62% target is not met and stands open.
+The band is sized by the wiring that crosses it and not by the top's cells, and
+a narrower band does not route (below). Each grid step that narrows the
+partitions lowers the band, so no width with a band of at least 30 um comes
+nearer 62%.
+
+The band must also carry the horizontal wires that cross the band and the
+channel beside the column, since the top has only vertical M7 over a partition
+and all of its east-west wiring between the halves runs in the band and the
+channel.
 
 .. list-table:: Wires crossing the west edge of the column above the row
    :header-rows: 1
@@ -439,70 +693,158 @@ between the halves runs in the band and the channel.
      - 809
 
 The east edge carries 784. The horizontal layers are M2, M4 and M6 with pitches
-of 36, 48 and 64 nm. Until the first global route measures them, we take the
-usable share of each layer's tracks as 0.3, 0.8 and 0.7 in the band (cells use
-most of M2, straps part of M6) and as 0.9, 0.9 and 0.8 in the channel. That is
-35.9 tracks per um in the band and 56.3 in the channel. A cut must stay under
-60% of its usable tracks::
+of 36, 48 and 64 nm. Before the first global route we took the usable share of
+each layer's tracks as 0.3, 0.8 and 0.7 in the band (cells use most of M2,
+straps part of M6) and as 0.9, 0.9 and 0.8 in the channel. That is 35.9 tracks
+per um in the band and 56.3 in the channel. A cut must stay under 60% of its
+usable tracks, which gave this first estimate of the bound::
 
    0.6 * (c * 56.3 + h_band * 35.9) >= 809,  so  h_band >= 18.7 um
 
-At the estimate the cut sets the band, and we round it up to 70 rows.
+The first derivation, without h_min, kept the width whose u_top lay nearest 62%:
+partition 95.040 x 185.760 um, top 444.096 x 222.048 um, band 19.01 um. That
+band met the estimate of the bound, but not the global route. The rule is that
+a cut that does not fit grows the band, and the band is never narrowed for the
+utilization. The partitions are reshaped to keep the outline at 2:1, and the
+top's utilization follows and stands as a listed miss with its figure.
 
-.. list-table:: First estimate of the floorplan
+.. list-table:: Top placement and first global route (runs of 2026-12-22)
    :header-rows: 1
-   :widths: 50 30
+   :widths: 34 33 33
+
+   * - Figure
+     - 19.01 um band
+     - 30.24 um band
+   * - WNS after placement, SS, ideal clocks
+     - -44 to -49 ps between placements, -120 ps with the requester pins
+       squeezed to 160 um
+     - +0.9 ps, TNS 0, 60,889 instances placed
+   * - overflowing gcell-edge tracks, total
+     - 103,486
+     - 3,472
+   * - share of the die above capacity
+     - 8%
+     - 0.1%
+   * - tightest gcell edge, of what detailed routing can fill
+     - 162%
+     - 104%
+   * - horizontal layers used, M2, M4, M6
+     - 71%, 63%, 62%
+     - 43%, 45%, 40%
+   * - WNS after global route
+     - -397 ps
+     - -65 ps
+
+At the 19 um band the overflow lay mostly in the band west of the centre over
+``u_chan1``, as the first review's finding on the band's horizontal capacity
+had warned. At the 30 um band the remaining overflow stands in narrow columns
+under the M7 supply straps in the band, where the M2 to M7 via stacks at every
+row close the horizontal M4 and M6 tracks. The next floorplan step is M5 and M6
+straps in the band, so that the M7 straps need fewer stacks. It is planned and
+not done. The partition placed at WNS +28 ps, TNS 0, with 66,359 instances.
+Congestion maps: ``runs/hlb_top_congestion_band19.png`` and
+``runs/hlb_top_congestion_band30.png``.
+
+The cut count of the flow counts, at each vertical cut, the nets whose placed
+ends lie on both sides. It sets them against the horizontal tracks over the
+band, the channel and the south strip, derated to 50% on M2 and 80% on M4 and
+M6 as the global route keeps them. It is a rough count, since a net's route
+need not cross where its ends straddle.
+
+.. list-table:: Cut count at the 30 um band, limit 60% (run of 2026-12-22)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cut
+     - Share of the derated tracks
+   * - ``u_chan0`` | ``u_chan1``
+     - 66.3%
+   * - ``u_chan1`` | column
+     - 66.0%
+   * - column centre, over the column's rows as well
+     - 37.8%
+   * - column | ``u_chan2``
+     - 61.1%
+   * - ``u_chan2`` | ``u_chan3``
+     - 50.6%
+
+At the 19 um band the cuts stood at 91% to 123%. At the 30 um band three cuts
+still exceed 60% by this count. This is open.
+
+.. list-table:: Floorplan sizes
+   :header-rows: 1
+   :widths: 28 22 25 25
 
    * - Size
-     - Estimate
+     - First estimate (superseded)
+     - First derivation, 19 um band (superseded)
+     - Now, band at least 30 um
    * - outline W x H
      - about 420 x 210 um
+     - 444.096 x 222.048 um
+     - 457.920 x 228.960 um (2:1)
    * - partition w_chan x h_chan
      - about 90 x 175 um (15,765 um2)
-   * - column w_col x h_chan
-     - 32.7 x 175 um, SRAM stack 142.4 um at its north end
+     - 95.040 x 185.760 um, 68%
+     - 98.496 x 179.280 um, 68% after scan swap
+   * - column w_col
+     - 32.7 um
+     - 32.832 um
+     - 32.832 um, SRAM stack 142.4 um at its north end
    * - band h_band
-     - 18.9 um (70 rows of 0.27 um)
-   * - top's free area
-     - about 10,700 um2
-   * - top's utilization at N_top = 30,000
-     - about 45%, against the 62% target
-
-With the band set by the cut, the estimated top fills only about 45% of its free
-area. The 62% target would be met at this band height by about 41,600 top
-instances. The first synthesis count and the first global route decide which
-constraint sets the band. If the cut still governs then, the band is not made
-narrower than the cut allows, and the top's utilization stands as a listed miss
-with its figure.
+     - 18.9 um
+     - 19.01 um
+     - 30.24 um
+   * - plain channels g between neighbours
+     - 6 um
+     - 6.912 um
+     - 6.912 um
+   * - south strip s, edge margin e
+     - 4 um, 2 um
+     - 4.32 um, 1.728 um
+     - 6.48 um, 1.728 um
+   * - top's utilization, sizing script (band and column)
+     - about 45% at 30,000 instances
+     - 63%
+     - 43.8%
+   * - top's utilization, floorplan check (all rows)
+     - not measured
+     - 58.4%
+     - 39.1% over 18,900 um2, against 62%: not met
 
 Pins and facing
 ~~~~~~~~~~~~~~~
 
-- Requester pins are on the north edge over the centre, in requester order from
-  west to east, beside ``clk_core``, ``rst_core_n``, ``test_mode`` and
-  ``scan_en``. The scan pins of each partition's chains are on the north edge
-  above that partition and the top's own chains over the centre.
+- Requester pins are on the north edge over the centre in four groups of 38 um,
+  one per requester in requester order from west to east, 160 um in all, close
+  over the steering loop because its hold reaches back to their skid queues.
+  ``clk_core``, ``rst_core_n``, ``test_mode`` and ``scan_en`` are at the
+  centre. The scan pins are on the north edge west of the requester pins.
 - Controller pins are on the south edge in pseudo-channel order. Each
   partition's four channels run west to east under its own width, with the
   ``ctl{q}_*`` pins at the middle of that width. There are 2,352 controller
   pins and 12 forwarded clock and reset pins.
-- Ring pins, ``clk_cfg`` and ``rst_cfg_n`` are on the west edge at the height of
-  the band.
+- Ring pins, ``clk_cfg`` and ``rst_cfg_n`` are on the west edge.
 - Inside a partition the four channel slices stand side by side above their
   ports with the queues in the middle. The lane capture, the completion lane
-  arbiter and every other pin toward the top are at the north edge, on M5. The
-  controller pins are on the south edge on M5. The divider is at the north
-  centre beside the ``clk_core`` pin.
-- The south strip holds only wires from the partition pins to the top's pins.
-- Partitions route on M1 to M6 with their supply pins on M6. The top routes on
-  M1 to M7. One third of the M7 tracks over the whole outline is kept for the
-  chip network, as a 4 um blockage in every 12 um from the west edge, and the
-  top's M7 straps and signals use the rest.
+  arbiter and every other pin toward the top are at the north edge. The
+  controller pins are on the south edge. Pins on the north and south edges
+  are on M5 at both levels, and the top's west pins on M4. The divider is at
+  the north centre beside the ``clk_core`` pin.
+- Partitions route signals on M2 to M6 and have their supply pins on M6. The
+  top routes signals on M2 to M7. One third of the M7 tracks over the whole
+  outline is kept for the chip network, as a 4 um blockage in every 12 um, and
+  the top's M7 straps and signals use the free 8 um. The pattern is placed from
+  the west SRAMs' edge, so that a supply strap pair in the free 8 um crosses
+  each of the two SRAM columns, which have no other way up.
 
-The CI floorplan check measures the outline ratio, the utilization of each
-level's free area, the channel widths (plain channels at most 12 um), pin sides,
-macro orientation (R0, R180, MX or MY only), routing layers, the M7 share and
-the scan chains.
+The floorplan check runs on each placed level with the cut count. It measures
+the outline ratio, the utilization of each level's free area, the channel
+widths (plain channels at most 12 um), pin sides, macro orientation (R0, R180,
+MX or MY only), the SRAM keep-outs, routing layers, the M7 share and the scan
+chains. On the placements of 2026-12-22 every item passes at both levels but the
+top's utilization, 39.1% against 62%, which fails and stands open. The
+partition measures 68.4%.
 
 Clock trees
 -----------
@@ -545,7 +887,8 @@ faster than its divided path.
 The top's own sinks and the SRAM clock pins are delayed to the partitions'
 internal core latency, taken from the partition timing views, because only flat
 timing shows that skew. The clock script reports insertion and skew per domain
-and for every crossing pair after each clock tree.
+and for every crossing pair after each clock tree. No clock tree has been built
+yet.
 
 Port budgets
 ------------
@@ -565,43 +908,39 @@ divided clock is timed to that clock as forwarded at the boundary.
      - ``clk_core``
      - 380 ps
    * - ``pc*_cmd*``, ``pc*_cpl*``
-     - ``clk_div2``
+     - ``ctl{q}_clk_div2``
      - 670 ps
    * - ``pc*_sts``
-     - ``clk_div4``
+     - ``ctl{q}_clk_div4``
      - 1.9 ns
    * - ``ctl*_rst_n``
-     - ``clk_div2``, ``clk_div4``
-     - 670 ps, 1.9 ns
+     - ``ctl{q}_clk_div2``
+     - 670 ps
    * - ``cfg_*``
      - ``clk_cfg``
      - 5 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - ``clk_core``, each output its chain's clock
+     - 100 ps
    * - every port in ``shift`` and in scan capture
      - ``clk_core``, ``clk_cfg``
      - 3.0 ns
 
 The requester budget leaves about 540 ps of the core cycle, so every requester
 port is a register at the pin. The shift budget of 3.0 ns of the 10 ns period is
-our own setting for the tester, because the requirements name none.
+our own setting for the tester, because the requirements name none. In ``func``
+the case analysis holds ``scan_en`` at 0, so only the chains' last flops reach
+the scan outputs, and the tester holds the scan inputs and does not read the
+outputs. The scan ports therefore get 100 ps outside.
 
-``ctl_rst_n`` is launched by a ``clk_core`` register and sampled by the
-controllers on the forwarded clocks. It gets the controllers' own budgets, 670
-ps against ``ctl_clk_div2`` and 1.9 ns against ``ctl_clk_div4``, because the
-controllers abut and sample it like a command bit. The same figures hold at the
-partition pin. The south strip adds about 4 um of wire and no cell, which comes
-out of the partition's slack and is seen by flat timing.
-
-The partition's ``top_`` ports are budgeted from the top's floorplan. The top's
-side of a boundary path is the clock-to-output time of a top register, the
-route from the band centre or the column to the farthest partition pin and the
-fan-out to four partitions. The longest route, from the band centre to the
-middle of the north edge of ``u_chan0`` or ``u_chan3``, is about 163 um across
-and 21 um down, 184 um in all. At about 1 ps per um for a buffered route at SS
-(a first estimate) the top needs about 350 ps. We give the top 600 ps and the
-partition the rest of the core period less its uncertainty, 323 ps, which is
-ample for an input buffer and a register at the pin. The ready of a completion
-lane gets 500 ps on the top's side, because inside the partition it steers the
-lane register and the timestamp-table hold.
+``ctl_rst_n`` leaves a ``clk_div2`` register and is sampled by the controllers
+on the forwarded clocks. It gets the command budget of 670 ps against
+``ctl_clk_div2`` at the top pin, because the controllers abut and sample it like
+a command bit. It rises on an edge where both forwarded clocks rise, so the
+next ``ctl_clk_div2`` edge, two core cycles later, is the tightest capture, and
+the one budget covers a controller that samples it on ``ctl_clk_div4`` as
+well. At the partition pin it gets 690 ps, the command budget plus
+20 ps for the wire and one port buffer in the top's south strip at SS.
 
 .. list-table:: Partition ``top_`` ports
    :header-rows: 1
@@ -611,52 +950,115 @@ lane register and the timestamp-table hold.
      - Dir
      - Clock
      - Delay at the partition pin
-   * - ``top_req{l}_valid``, ``top_req{l}_data``
+   * - ``top_req{l}_valid``, ``top_req{l}_data``, ``top_div_sync``
      - in
      - ``clk_core``
-     - input 600 ps
-   * - ``top_div_sync``
-     - in
-     - ``clk_core``
-     - input 600 ps
+     - input 476 ps
    * - ``top_cpl{k}_ready``
      - in
      - ``clk_core``
-     - input 500 ps
+     - input 476 ps
    * - ``top_cpl{k}_valid``, ``_tag``, ``_rec``
      - out
      - ``clk_core``
-     - output 600 ps
-   * - ``top_credit{q}_*``, ``top_done{q}``, ``top_score{q}``
+     - output 476 ps
+   * - ``top_credit{c}_*``, ``top_done{c}``, ``top_score{c}``
      - out
-     - launched on ``clk_div2``, captured on ``clk_core``
-     - output 600 ps
+     - launched on ``clk_div2``, counted on ``clk_core``
+     - output 670 ps
+   * - ``ctl_rst_n``
+     - out
+     - ``ctl_clk_div2``
+     - output 690 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - in, out
+     - ``clk_core``, each output its chain's clock
+     - 100 ps
 
-These budgets stand in the partition's own sign-off file, not in the locked
-limits, and flat timing across both levels checks the paths as built.
+The ``clk_core`` ports of the lanes and ``top_div_sync`` start from half a core
+period on each side. In the floorplan with the 19 um band, the longest ``top_``
+wire ran from the centre of the band
+to the north edge of ``u_chan0``, about 160 um across, 12 um of channel and 13
+um into the band, 185 um in all. On M4 that is about 66 ps unbuffered, and with
+one ``BUFx4`` repeater, clock to output and setup the top needs about 150 ps of
+its 476 ps. The estimate has not been made again for the 30 um band, where the
+wire is longer. Credits, completion strobes and scores leave on ``clk_div2``
+registers and are captured by the top on the next core edge, so they count
+against ``clk_core``, starting from the controller ports' 670 ps. These budgets
+stand in the partition's own sign-off settings, not in the locked limits.
+
+A partition's Liberty view can only time its ports against its ``clk_core``
+pin, but the registers behind its controller ports and its divided-clock scan
+outputs run on ``clk_div2`` or ``clk_div4``. These rise only on the core edges
+in phase with the forwarded clocks, so the top gives those paths the divided
+period with multicycle paths. The capture moves to the second (``clk_div2``) or
+fourth (``clk_div4``) core edge, and the launch of the partition's outputs moves
+back by one or three core periods. The testbench's divider phases run will show
+the forwarded clocks rising on those core edges, and flat timing across both
+netlists will check the same paths without the views. Neither has run yet.
 
 Power
 -----
 
 The requirements allow 3% static IR drop per rail. The two levels' drops
-add, so each level is held to 1.5% per rail. Partitions use M1 and M2 rails with
-M5 and M6 straps and have their supply pins on M6. The top uses the same grid in
-the band and the column and adds M7 straps in the free two thirds of M7, which
-join the partitions' M6 pins. Over each SRAM the top's M5 straps cross the
-macro's M4 supply stripes and join them with V4 vias, at least two straps of
-each net per macro. Each SRAM is counted at 3 mW.
+add, so each level is held to 1.5% per rail. Each SRAM is counted at 3 mW.
+
+- Partitions use M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch, and
+  their M6 straps are their supply pins.
+- The top has M1 and M2 rails in its own rows and M7 straps. The straps are a
+  VDD and VSS pair (0.544 um wide, 2.0 um apart) in the free 8 um of every
+  12 um, clear of the chip network's reserved third. The pattern is placed from
+  the west SRAMs' edge, so that a pair crosses each of the two SRAM columns.
+- The partitions' M6 supply pins join the top's M7 straps.
+- Over each SRAM, M5 straps cross the macro's M4 supply stripes, at least two of
+  each net per macro, and M6 straps join them to the M7 pair above.
 
 Test
 ----
 
-Scan flops replace all flops but the synchronizers, the top's phase counter,
-``top_div_sync`` and the divider state. The chains follow the clock domains, up
-to 8,000 flops each, and none crosses a domain, so no lockup latch is needed.
-The ``clk_cfg`` domain has its own chain at each level. Each partition has 8
-chains and the top 4, and the partition chains appear at the top as their own
-scan ports (top bits 4 + 8q to 11 + 8q for ``u_chan{q}``). The scan ports stand
-in the RTL with their outputs tied low until the chains are stitched. Clock
-gates are ``ICGx1`` behind a wrapper with the test enable on ``test_mode``.
+Scan flops replace all flops but these, which stay off the chains:
+
+- the synchronizer stages
+- the divider with its ``div_sync`` start register
+- the controllers' reset register
+- the top's phase counter with ``div_sync`` and its start-up count
+
+The layout flow swaps the flops after the floorplan. A plain flop becomes an
+``SDFHx1`` and a reset flop keeps its ``DFFASRHQNx1`` with an ``AO22x1`` scan
+mux on D. After global placement each clock domain's flops are stitched by
+location into that domain's chains, up to 8,000 flops each. No chain crosses a
+domain, so no lockup latch is needed. The RTL ties the scan outputs low, and
+the flow hangs each port on its chain's last flop. Clock gates are ``ICGx1``
+behind a wrapper with the test enable on ``test_mode``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level
+     - Scan bits
+     - Clock domain
+   * - ``hlb_chan``
+     - 0 to 2
+     - ``clk_core``
+   * - ``hlb_chan``
+     - 3 to 5
+     - ``clk_div2``
+   * - ``hlb_chan``
+     - 6
+     - ``clk_div4``
+   * - ``hlb_chan``
+     - 7
+     - ``clk_cfg``
+   * - ``hlb_top``, own chains
+     - 0 to 2
+     - ``clk_core``
+   * - ``hlb_top``, own chains
+     - 3
+     - ``clk_cfg``
+   * - ``hlb_top``, ``u_chan{q}``
+     - 4 + 8q to 11 + 8q
+     - the partition's bits 0 to 7 in the same order
 
 During scan capture (``test_mode`` 1, ``scan_en`` 0) the divided domains run on
 ``clk_core`` through the bypass muxes, so every functional crossing between
@@ -686,21 +1088,83 @@ the model. Its runs are:
 - divider phases, all eight divided clocks in phase after reset and after
   leaving scan from random chain contents
 
-The testbench cannot change ``BG_QUEUE_DEPTH``, so a unit testbench of the
-steering loop and the model run a depth of 3 with four requests to one bank
-group. Two small Murphi models check the completion and credit protocol and the
-steering pipeline before that RTL is written. A scan shift simulation runs
-through every chain, and a short four-state simulation shows that no control
-output is unknown after reset. None of these has run yet.
+Its nine runs (``workload``, ``burst``, ``cpl_burst``, ``reset_core``,
+``reset_cfg``, ``reset_min``, ``cmd_hold``, ``config`` and ``divider``) all pass
+in the sign-off tool's bench check (run of 2026-12-22). ``requests_per_cycle``
+is 3.998 in the sign-off tool's workload run and 4.000 in a standalone run,
+against the goal of 4.0, so the goal is missed and stands open. In the RTL the
+scan chains are not stitched, so the ``divider`` run leaves test mode after
+random scan inputs rather than random chain contents.
+
+The testbench cannot change ``BG_QUEUE_DEPTH``, so two unit testbenches cover
+other depths.
+
+.. list-table:: Unit testbenches
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Testbench
+     - Cases
+     - Result
+   * - steering loop, depth 3
+     - four requests of one cycle to one bank group, one free entry for four
+       requests, a held request and a new request sharing one returned credit
+       at every priority offset, random traffic against modelled queues with
+       assertions on overflow, mask, order and progress
+     - passes in both simulators
+   * - command side of one channel, depths 3 and 8
+     - four lane writes in one cycle at every write offset, busy and full
+       banks, bank awareness off, a long-held command register, random traffic
+       with resets, against a reference queue model
+     - passes
+
+Two small Murphi models check the completion and credit protocol, with core
+resets and the controllers' reset, and the steering pipeline at depth 3 with
+four requesters on one bank group. Both pass, and the old prefix rule and a
+controller that keeps its commands through reset fail in them as they should
+(run of 2026-12-22). A scan shift simulation is to run through every chain, and
+a short four-state simulation is to show that no control output is unknown
+after reset. These two have not run yet.
 
 Known risks
 -----------
 
 - The steering loop at 952 ps under a thinned M7, with inputs from all four
   partitions.
-- Horizontal capacity of the band and channel, which sets the band and so the
-  top's utilization. It is checked at the first global route.
+- Horizontal capacity of the band and channel. At the 30 um band the top's
+  global route still overflows 3,472 gcell-edge tracks under the M7 straps,
+  WNS is -65 ps after global route, and three cuts exceed 60% by the cut count
+  (see Floorplan). M5 and M6 straps in the band are planned and not done.
 - Skew between the core and divided clocks, which costs hold buffers on every
   crossing, and the hold of the same paths in scan capture.
 - Hold at FF into the SRAM pins. The SRAM has a typical view only, so its
   timing figures are estimates.
+- The top times the partitions' divided ports through the Liberty views with
+  multicycle paths. Only flat timing, which is planned, checks them without the
+  views.
+
+Open misses
+-----------
+
+- The top's utilization is 39.1% over all of its rows against the 62% target
+  (floorplan check, run of 2026-12-22), 43.8% by the sizing script over band
+  and column. The band is sized by the wiring that crosses it, not by the
+  top's cells.
+- Three vertical cuts of the top exceed 60% of their derated horizontal tracks
+  by the cut count: 66.3%, 66.0% and 61.1% (run of 2026-12-22).
+- ``requests_per_cycle`` is 3.998 in the sign-off tool's workload run against
+  the goal of 4.0 (4.000 in a standalone run).
+
+Known weaknesses
+----------------
+
+- A ring read of a window mask needs at least 12 ``clk_cfg`` cycles between its
+  address byte and its data byte at the top node, since the mask comes through a
+  core and ``clk_cfg`` handshake. A ring master that sends them closer reads a
+  stale mask. A mirror of the table in ``clk_cfg`` would remove the rule.
+- The issue time is a 16-bit ``clk_div2`` count. A command outstanding for more
+  than 65,535 ``clk_div2`` cycles reports its latency modulo 65,536, saturated
+  at 255, and so may feed a short latency into the score.
+- A bank reads full for one extra ``clk_div2`` cycle when an issue and a
+  completion to it meet at a count of 7, which can delay a command by one
+  cycle.

@@ -1,0 +1,26 @@
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+detailed_placement
+check_placement
+
+# SUPPLY
+# Every cell, tap and macro must hang on the grid; a cut-off part stops the flow.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+foreach clock {clk_core clk_div2 clk_div4 clk_cfg} {
+  report_checks -path_delay max -to [get_clocks $clock] -format full_clock_expanded
+}
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
