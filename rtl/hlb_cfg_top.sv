@@ -84,8 +84,10 @@ module hlb_cfg_top (
       low_window <= 6'd0;
       low_valid <= 1'b0;
     end else begin
-      if (reg_write && pin_space) begin
-        pin_cfg[8*reg_addr[2:0] +: 8] <= reg_wdata;
+      for (int index = 0; index < 8; index++) begin
+        if (reg_write && pin_space && (reg_addr[2:0] == 3'(index))) begin
+          pin_cfg[8*index +: 8] <= reg_wdata;
+        end
       end
       if (reg_write && (reg_addr == ADDR_CONTROL)) begin
         enable_cfg <= reg_wdata[0];
@@ -109,7 +111,11 @@ module hlb_cfg_top (
   always_comb begin
     reg_rdata = 8'd0;
     if (pin_space) begin
-      reg_rdata = pin_cfg[8*reg_addr[2:0] +: 8];
+      for (int index = 0; index < 8; index++) begin
+        if (reg_addr[2:0] == 3'(index)) begin
+          reg_rdata = pin_cfg[8*index +: 8];
+        end
+      end
     end else if (reg_addr == ADDR_CONTROL) begin
       reg_rdata = {7'd0, enable_cfg};
     end else if (reg_addr == ADDR_HYSTERESIS) begin
