@@ -88,8 +88,18 @@ foreach q {0 1 2 3} {
 # core edges, and flat timing across both netlists checks the same paths without the views.
 set div2_chan_inputs [get_pins -quiet {u_chan*/pc*_cmd_ready u_chan*/pc*_cpl_valid u_chan*/pc*_cpl[*]}]
 set div4_chan_inputs [get_pins -quiet {u_chan*/pc*_sts[*]}]
-set div2_chan_outputs [get_pins -quiet {u_chan*/pc*_cmd_valid u_chan*/pc*_cmd[*] u_chan*/ctl_rst_n u_chan*/scan_out\[3\] u_chan*/scan_out\[4\] u_chan*/scan_out\[5\]}]
-set div4_chan_outputs [get_pins -quiet {u_chan*/scan_out\[6\]}]
+set div2_chan_outputs [get_pins -quiet {u_chan*/pc*_cmd_valid u_chan*/pc*_cmd[*] u_chan*/ctl_rst_n}]
+set div4_chan_outputs {}
+foreach pin [get_pins u_chan*/scan_out*] {
+  set name [get_full_name $pin]
+  if {[regexp {scan_out\[([3-6])\]$} $name -> chain]} {
+    if {$chain == 6} {
+      lappend div4_chan_outputs $pin
+    } else {
+      lappend div2_chan_outputs $pin
+    }
+  }
+}
 set_multicycle_path -setup 2 -end -to $div2_chan_inputs
 set_multicycle_path -hold 1 -end -to $div2_chan_inputs
 set_multicycle_path -setup 4 -end -to $div4_chan_inputs
