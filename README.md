@@ -30,6 +30,7 @@ named is the one whose files made the figure.
 | M7 reserved for the chip network | one third | 33.2% in 4 um stripes | floorplan check, e2a4b91 |
 | horizontal cuts | under 60% of derated tracks | 66.3%, 66.0%, 37.8%, 61.1%, 50.6% (open) | cut count, e2a4b91 |
 | global route overflow | none | 3,472 gcell-edge tracks, 0.1% of the die (open) | global route, e2a4b91 |
+| mutants caught | 26 of 30, 14 of 20 in control | top: 21 of 30 (open), 15 of 20 in control | mutants, 8a22b5b |
 | SLVT share | at most 32% of cells | 4.3% partition, 2.7% top (placed) | placement, e2a4b91 |
 | hold at SS and FF, insertion delay, skew, IR drop | see the plan | not run: no clock tree, routing or extraction yet | |
 
@@ -42,9 +43,10 @@ constraints for both modes at both levels, synthesis, floorplans, scan insertion
 both levels.
 
 Open, each listed in `signoff/pending` with its figure: the top's utilization, the horizontal cut
-count and the remaining global-route overflow, the throughput goal at 3.998, mutants until their
-first result, and every check that needs a clock tree, routing or extraction. Known weaknesses are
-listed in the plan.
+count, the throughput goal at 3.998 and the mutants that the runs do not catch yet
+(`runs/2026-12-22-first-mutants.rst`). Also open and not yet measured: the remaining global-route
+overflow, detailed routing with the SRAM pins' access, and every check that needs a clock tree,
+routing or extraction. Known weaknesses are listed in the plan.
 
 ## Building and testing
 
