@@ -51,3 +51,13 @@ reads 66.3%, 66.0% and 61.1% at three cuts against 60%; it counts every net whos
 straddle a cut and so overstates the demand of nets that the router takes through the column.
 
 Not run: detailed routing, since the overflow is not zero yet.
+
+Early detailed route
+--------------------
+
+To look at the SRAM pins' access early, the globally routed top of the 30 um band was routed in
+detail once, with the overflow still there. The router stopped after its fourth iteration (66 s)
+with 16,297 violations over the whole top. Of these, 90 lie in the SRAM column and 60 within
+1.5 um of an SRAM's pin edge (M4 end-of-line keep-out 18, V4 cut spacing 13, M4 corner and end-of-line
+spacing 18). The SRAMs' pin access is therefore not shown yet; it is judged again once the global
+route is clean.
