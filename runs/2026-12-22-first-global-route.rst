@@ -61,3 +61,7 @@ with 16,297 violations over the whole top. Of these, 90 lie in the SRAM column a
 1.5 um of an SRAM's pin edge (M4 end-of-line keep-out 18, V4 cut spacing 13, M4 corner and end-of-line
 spacing 18). The SRAMs' pin access is therefore not shown yet; it is judged again once the global
 route is clean.
+
+The congestion maps are drawn by ``scripts/congestion_map.py`` from the router's congestion report
+and the placed DEF; the layout pictures ``runs/hlb_top_placed.png`` and ``runs/hlb_chan_placed.png``
+by ``scripts/layout_image.tcl`` from the placed DEFs.
