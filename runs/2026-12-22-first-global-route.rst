@@ -62,6 +62,17 @@ with 16,297 violations over the whole top. Of these, 90 lie in the SRAM column a
 spacing 18). The SRAMs' pin access is therefore not shown yet; it is judged again once the global
 route is clean.
 
+Band straps trial
+-----------------
+
+A trial, not committed, added M5 and M6 straps to the top's grid (5.4 um pitch, cut by the
+router's grid tool around the partitions and SRAMs) so that the M7 straps reach the rails through
+M6 and M5. Placement met at +8.6 ps; global route then overflowed 2,994 tracks (M2 1,889, M4 789,
+M6 304; 0.4% of the die above 100%, tightest 106% at (165.3, 206.3) um) at -90.4 ps. The M6 overflow
+fell from 1,015 to 304, but M2 and the slack got worse, so the straps alone do not clear the band.
+The overflow left is mostly M2 in the band over u_chan1, where the steering logic sits; spreading
+that logic or lowering its density there comes next.
+
 The congestion maps are drawn by ``scripts/congestion_map.py`` from the router's congestion report
 and the placed DEF; the layout pictures ``runs/hlb_top_placed.png`` and ``runs/hlb_chan_placed.png``
 by ``scripts/layout_image.tcl`` from the placed DEFs.
