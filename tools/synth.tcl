@@ -38,7 +38,12 @@ link_design $top
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # SYNTHESIS
-synthesize
+# The optional stages folder guides the equivalence proof and leaves the netlist as it is.
+set stages {}
+if {[dict exists $options stages]} {
+  set stages [list -stages [dict get $options stages]]
+}
+synthesize {*}$stages
 
 # REPORTS
 report_results > $reports/synth_results.txt

@@ -1,0 +1,17 @@
+# Repair may spend up to 10% of area for 1% of the period.
+set_opt_config -area_per_period 10
+
+# The tree builder keeps its skew within 40 ps, below the 60 ps target, for what routing adds.
+set clock_tree_options {-max_skew 40}
+
+# Repair on extracted wires, routing and extracting again after each round. Hold keeps 15 ps,
+# since the stages time functional mode only and shift mode reads port inputs up to 10 ps tighter.
+proc routed_repair {} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  repair_routed_timing -rounds 4 -hold_margin 15 -extract_args "-ext_model_file $rules" \
+    -design_args "-slew_margin 15 -cap_margin 10" \
+    -route_args "-output_drc $::env(RESULTS_DIR)/final_drc.rpt"
+}
+
+# The router may restart for up to 20 minutes where violations remain.
+set detailed_route_options {-droute_time_limit 1200}
