@@ -9,6 +9,7 @@ module hlb_bgq #(
   input  logic clk_div2,
   input  logic div2_rst_n,
   input  logic test_mode,
+  input  logic div2_last,                     // this core cycle ends on a clk_div2 rising edge
   input  logic [3:0] write_valid,             // lane order, lane 0 first
   input  logic [3:0][WIDTH-1:0] write_data,
   input  logic pop,
@@ -19,6 +20,8 @@ module hlb_bgq #(
 
   logic [DEPTH-1:0] write_position;           // one-hot
   logic write_lap;
+  logic [DEPTH-1:0] write_position_seen;      // one-hot, the read side's copy
+  logic write_lap_seen;
   logic [DEPTH-1:0] read_position;            // one-hot
   logic read_lap;
 
@@ -124,6 +127,21 @@ module hlb_bgq #(
     end
   end
 
+  // WRITE POSITION FOR THE READ SIDE
+  // The read side compares against a copy that moves only on core edges where clk_div2 does not
+  // rise. On a clk_div2 edge it holds what the write position was just before that edge, so the
+  // read side sees the same writes as before, and in zero-delay gate simulation no write lands
+  // in the step where clk_div2 samples the copy.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_position_seen <= DEPTH'(1);
+      write_lap_seen <= 1'b0;
+    end else if (!div2_last) begin
+      write_position_seen <= write_position_next;
+      write_lap_seen <= write_lap ^ write_wrap;
+    end
+  end
+
   // READ POSITION
   assign read_position_next = {read_position[DEPTH-2:0], read_position[DEPTH-1]};
   assign read_lap_next = read_lap ^ read_position[DEPTH-1];
@@ -139,10 +157,11 @@ module hlb_bgq #(
   end
 
   // HEAD
-  // The write position and the entries are clk_core registers read on clk_div2. The clocks are
-  // synchronous with coinciding rising edges, so these paths get one core period and no
-  // synchronizer. Head valid and bank are registered here to keep the scheduler on clk_div2
-  // registers alone, and only the payload crosses on to the command register.
+  // The write position copy and the entries are clk_core registers read on clk_div2. The clocks
+  // are synchronous with coinciding rising edges, so these paths get one core period and no
+  // synchronizer. An entry that the copy shows is never written again before it is popped, since
+  // the top writes only against credits. Head valid and bank are registered here to keep the
+  // scheduler on clk_div2 registers alone, and only the payload crosses on to the command register.
   always_comb begin
     head_data = '0;
     next_data = '0;
@@ -152,8 +171,8 @@ module hlb_bgq #(
     end
   end
 
-  assign filled = (read_position != write_position) | (read_lap != write_lap);
-  assign next_filled = (read_position_next != write_position) | (read_lap_next != write_lap);
+  assign filled = (read_position != write_position_seen) | (read_lap != write_lap_seen);
+  assign next_filled = (read_position_next != write_position_seen) | (read_lap_next != write_lap_seen);
 
   always_ff @(posedge clk_div2 or negedge div2_rst_n) begin
     if (!div2_rst_n) begin

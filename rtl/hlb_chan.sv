@@ -118,7 +118,8 @@ module hlb_chan (
 
   // CONTROLLER RESET
   // Released from a clk_div2 register on the partition's own release edge, so the controllers'
-  // reset leaves on their own clock and gets the whole command budget.
+  // reset leaves on their own clock and gets the whole command budget. The register is apart from
+  // the divider's divided-reset register, which drives the reset tree, to keep the port's load small.
   logic controller_reset_release;
 
   always_ff @(posedge clk_div2 or negedge core_rst_n) begin
@@ -258,6 +259,7 @@ module hlb_chan (
       .clk_div2(clk_div2),
       .div2_rst_n(div_rst_n),
       .test_mode(test_mode),
+      .div2_last(div2_last),
       .lane_write(channel_write[c]),
       .lane_data(lane_data),
       .pc_cmd_valid(pc_cmd_valid[c]),

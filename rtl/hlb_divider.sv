@@ -11,15 +11,16 @@ module hlb_divider (
   output logic release_next   // the divided reset is released at the next clk_div2 edge or was released
 );
 
+  // The count ends one core edge before the release, which is the edge DIV_RESET_CYCLES after the start
   localparam int COUNT_WIDTH = $clog2(hlb_pkg::DIV_RESET_CYCLES);
-  localparam logic [COUNT_WIDTH-1:0] COUNT_LAST = COUNT_WIDTH'(hlb_pkg::DIV_RESET_CYCLES - 1);
+  localparam logic [COUNT_WIDTH-1:0] COUNT_LAST = COUNT_WIDTH'(hlb_pkg::DIV_RESET_CYCLES - 2);
 
   logic                   sync_reg;
   logic                   running;
   logic                   div2_q;
   logic                   div4_q;
   logic [COUNT_WIDTH-1:0] reset_count;
-  logic                   reset_release;
+  logic                   divided_release;
 
   // DIV_SYNC INPUT REGISTER
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -67,28 +68,38 @@ module hlb_divider (
     end
   end
 
-  // DIVIDED-DOMAIN RESET
-  // Released on the core edge DIV_RESET_CYCLES after the start, where both divided clocks rise.
+  // DIVIDED-DOMAIN RESET COUNT
+  // release_next rises on the core edge before the release, where clk_div2 falls, and then holds.
+  // A divided-domain register therefore never samples a core value that moves on its own edge,
+  // and zero-delay gate simulation keeps the order of the RTL.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       reset_count <= '0;
-      reset_release <= 1'b0;
+      release_next <= 1'b0;
     end else if (test_mode) begin
       reset_count <= '0;
-      reset_release <= 1'b0;
-    end else if (running && !reset_release) begin
+      release_next <= 1'b0;
+    end else if (running && !release_next) begin
       reset_count <= reset_count + 1'b1;
       if (reset_count == COUNT_LAST) begin
-        reset_release <= 1'b1;
+        release_next <= 1'b1;
       end
     end
   end
 
-  // The controllers' reset register samples this on clk_div2 and so leaves reset on the same edge
-  assign release_next = reset_release || (running && (reset_count >= COUNT_LAST - 1'b1));
+  // DIVIDED-DOMAIN RESET
+  // Released from a clk_div2 register on the edge where both divided clocks rise, so the divided
+  // registers leave reset on their own clock.
+  always_ff @(posedge clk_div2 or negedge rst_n) begin
+    if (!rst_n) begin
+      divided_release <= 1'b0;
+    end else begin
+      divided_release <= release_next;
+    end
+  end
 
   // Shift and capture take the reset pin, as the reset synchronizers do
-  assign rst_div_n = test_mode ? rst_n : reset_release;
+  assign rst_div_n = test_mode ? rst_n : divided_release;
 
   // BYPASS MUXES
   hlb_clock_mux u_div2_mux (

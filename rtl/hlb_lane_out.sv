@@ -19,113 +19,177 @@ module hlb_lane_out (
   output logic [63:0] top_cpl1_rec
 );
 
-  // An offer register changes only on clk_div2 edges, so a channel taken in the first core
-  // cycle of a clk_div2 cycle is masked in the second one and reported taken at its end.
-  logic [3:0] taken_q;
+  // Every take of a clk_div2 cycle is chosen in its first core cycle and registered on the core
+  // edge in the middle, so offer_taken holds still across the clk_div2 edge that samples it. A
+  // record taken for the second core cycle cannot count on the top's ready in that cycle, so each
+  // lane has a second register that gives it room.
+
+  // LANE STATE
+  logic [1:0] main_valid;
+  logic [1:0] main_ready;
+  logic [1:0] skid_valid;
+  logic [9:0] skid_tag [2];
+  logic [61:0] skid_rec [2];
+  logic [9:0] main_tag [2];
+  logic [61:0] main_rec [2];
+  logic [1:0] drain;
+  logic [1:0] room_first;
+  logic [1:0] room_both;
+
+  assign main_ready = {top_cpl1_ready, top_cpl0_ready};
+  assign drain = main_valid & main_ready;
+
+  // A lane takes one record in the first core cycle if at most one stays after this cycle's
+  // transfer, and a second one for the second core cycle only if it is then empty.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      room_first[lane] = !(main_valid[lane] && skid_valid[lane] && !drain[lane]);
+      room_both[lane] = !main_valid[lane] || (drain[lane] && !skid_valid[lane]);
+    end
+  end
+
+  // SLOTS AND CANDIDATES
+  // Slots in order: lane 0 and lane 1 in the first core cycle, then lane 0 and lane 1 in the
+  // second. The candidates are the offers in round-robin order from the pointer.
+  logic [3:0] slot_open;
   logic [1:0] pointer;
-  logic [3:0] candidate;
 
-  assign candidate = offer_valid & ~taken_q;
+  assign slot_open = {room_both[1], room_both[0], room_first[1], room_first[0]};
 
-  // FIRST AND SECOND CANDIDATE
-  logic       first_found;
-  logic       second_found;
-  logic [1:0] first;
-  logic [1:0] second;
-
-  always_comb begin
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first = '0;
-    second = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (candidate[pointer + 2'(k)]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first = pointer + 2'(k);
-        end else if (!second_found) begin
-          second_found = 1'b1;
-          second = pointer + 2'(k);
-        end
-      end
-    end
-  end
-
-  // LANE ASSIGNMENT
-  logic       lane0_free;
-  logic       lane1_free;
-  logic       lane0_load;
-  logic       lane1_load;
-  logic [1:0] lane0_channel;
-  logic [1:0] lane1_channel;
-
-  assign lane0_free = !top_cpl0_valid || top_cpl0_ready;
-  assign lane1_free = !top_cpl1_valid || top_cpl1_ready;
-  assign lane0_load = lane0_free && first_found;
-  assign lane0_channel = first;
-  assign lane1_load = lane1_free && (lane0_free ? second_found : first_found);
-  assign lane1_channel = lane0_free ? second : first;
-
+  logic [3:0] slot_used;
+  logic [1:0] slot_channel [4];
   logic [3:0] take_now;
+  logic       take_any;
+  logic [1:0] last_taken;
 
+  // The candidate of rank r fills the open slot of rank r
   always_comb begin
+    logic [1:0] channel;
+    logic [2:0] rank;
+    logic [2:0] open_rank;
+    slot_used = '0;
     take_now = '0;
-    if (lane0_load) begin
-      take_now[lane0_channel] = 1'b1;
+    take_any = 1'b0;
+    last_taken = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_channel[slot] = '0;
     end
-    if (lane1_load) begin
-      take_now[lane1_channel] = 1'b1;
+    rank = '0;
+    for (int k = 0; k < 4; k++) begin
+      channel = pointer + 2'(k);
+      open_rank = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (offer_valid[channel] && slot_open[slot] && (open_rank == rank)) begin
+          slot_used[slot] = 1'b1;
+          slot_channel[slot] = channel;
+          take_now[channel] = 1'b1;
+          take_any = 1'b1;
+          last_taken = channel;
+        end
+        open_rank = open_rank + 3'(slot_open[slot]);
+      end
+      rank = rank + 3'(offer_valid[channel]);
     end
   end
 
-  assign offer_taken = taken_q | take_now;
+  // TAKES OF THE CLK_DIV2 CYCLE
+  logic [1:0] second_load;
+  logic [1:0] second_channel [2];
 
-  // ARBITRATION STATE
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      taken_q <= '0;
+      offer_taken <= '0;
       pointer <= '0;
-    end else begin
-      taken_q <= div2_last ? 4'd0 : offer_taken;
-      if (lane1_load) begin
-        pointer <= lane1_channel + 2'd1;
-      end else if (lane0_load) begin
-        pointer <= lane0_channel + 2'd1;
+      second_load <= '0;
+    end else if (!div2_last) begin
+      offer_taken <= take_now;
+      second_load <= slot_used[3:2];
+      if (take_any) begin
+        pointer <= last_taken + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!div2_last) begin
+      second_channel[0] <= slot_channel[2];
+      second_channel[1] <= slot_channel[3];
+    end
+  end
+
+  // LANE LOADS
+  // The first core cycle loads its takes at once, the second one those chosen before it.
+  logic [1:0] load;
+  logic [1:0] load_channel [2];
+  logic [9:0] load_tag [2];
+  logic [61:0] load_rec [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (div2_last) begin
+        load[lane] = second_load[lane];
+        load_channel[lane] = second_channel[lane];
+      end else begin
+        load[lane] = slot_used[lane];
+        load_channel[lane] = slot_channel[lane];
+      end
+      load_tag[lane] = offer_rob_tag[load_channel[lane]];
+      load_rec[lane] = {offer_rec[load_channel[lane]][63:24], load_channel[lane], offer_rec[load_channel[lane]][19:0]};
     end
   end
 
   // LANE REGISTERS
+  // The lane register moves on when it transfers or is empty, and the second register refills it first.
+  logic [1:0] main_free;
+  logic [1:0] main_from_skid;
+  logic [1:0] main_from_load;
+  logic [1:0] skid_from_load;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      main_free[lane] = !main_valid[lane] || main_ready[lane];
+      main_from_skid[lane] = main_free[lane] && skid_valid[lane];
+      main_from_load[lane] = main_free[lane] && !skid_valid[lane] && load[lane];
+      skid_from_load[lane] = load[lane] && !main_from_load[lane];
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      top_cpl0_valid <= 1'b0;
-      top_cpl1_valid <= 1'b0;
+      main_valid <= '0;
+      skid_valid <= '0;
     end else begin
-      if (lane0_free) begin
-        top_cpl0_valid <= lane0_load;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (main_free[lane]) begin
+          main_valid[lane] <= skid_valid[lane] || load[lane];
+        end
+        skid_valid[lane] <= (skid_valid[lane] && !main_free[lane]) || skid_from_load[lane];
       end
-      if (lane1_free) begin
-        top_cpl1_valid <= lane1_load;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (main_from_skid[lane]) begin
+        main_tag[lane] <= skid_tag[lane];
+        main_rec[lane] <= skid_rec[lane];
+      end else if (main_from_load[lane]) begin
+        main_tag[lane] <= load_tag[lane];
+        main_rec[lane] <= load_rec[lane];
+      end
+      if (skid_from_load[lane]) begin
+        skid_tag[lane] <= load_tag[lane];
+        skid_rec[lane] <= load_rec[lane];
       end
     end
   end
 
   // The partition field [23:22] is filled in by the top
-  logic [61:0] lane0_rec;
-  logic [61:0] lane1_rec;
-
-  always_ff @(posedge clk_core) begin
-    if (lane0_load) begin
-      top_cpl0_tag <= offer_rob_tag[lane0_channel];
-      lane0_rec <= {offer_rec[lane0_channel][63:24], lane0_channel, offer_rec[lane0_channel][19:0]};
-    end
-    if (lane1_load) begin
-      top_cpl1_tag <= offer_rob_tag[lane1_channel];
-      lane1_rec <= {offer_rec[lane1_channel][63:24], lane1_channel, offer_rec[lane1_channel][19:0]};
-    end
-  end
-
-  assign top_cpl0_rec = {lane0_rec[61:22], 2'd0, lane0_rec[21:0]};
-  assign top_cpl1_rec = {lane1_rec[61:22], 2'd0, lane1_rec[21:0]};
+  assign top_cpl0_valid = main_valid[0];
+  assign top_cpl1_valid = main_valid[1];
+  assign top_cpl0_tag = main_tag[0];
+  assign top_cpl1_tag = main_tag[1];
+  assign top_cpl0_rec = {main_rec[0][61:22], 2'd0, main_rec[0][21:0]};
+  assign top_cpl1_rec = {main_rec[1][61:22], 2'd0, main_rec[1][21:0]};
 
 endmodule
