@@ -79,7 +79,9 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+error+limit+100",
       "+test=cmd_hold +verilator+error+limit+100",
       "+test=config +verilator+error+limit+100",
-      "+test=divider +verilator+error+limit+100"
+      "+test=divider +verilator+error+limit+100",
+      "+test=tags +verilator+error+limit+100",
+      "+test=scores +verilator+error+limit+100"
     ],
     "timescale": "1ns/1ps"
   },

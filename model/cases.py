@@ -17,6 +17,12 @@ HOLD_BG = 1
 BURST_WINDOW = 5
 CONFIG_WINDOWS = (12, 13, 50)
 INJECTED = (1, 2, 0, 3)
+SCORE_WINDOW_FIRST = 16
+SCORE_PROBES = 8
+LONE_TAG_COUNT = 23
+LANE_SEQUENCE = (0, 0, 1, 3, 2, 2, 1, 0, 3, 3)
+OFFER_PER_CHANNEL = 48
+OFFER_SEED = 20261223
 
 
 # REQUEST ENTRIES
@@ -288,6 +294,7 @@ def config_ring():
 
 def reset_cfg_ring():
     script = RingScript()
+    script.write(0, 0x08, 0x00)
     script.write(0, 0x09, 0x44)
     script.write(2, 0x00, 0x05)
     script.write(0, 0x03, 0x81)
@@ -299,9 +306,86 @@ def reset_cfg_ring():
     script.read(0, 0x09)
     script.read(2, 0x00)
     script.read(0, 0x03)
+    script.read(0, 0x08)
     script.write(0, 0x09, 0x10)
     script.read(4, 0x02)
     script.pause()
+    return script
+
+
+def tags_streams(rng):
+    """Requester r drives the channels r, r + 4, r + 8 and r + 12, then partition r for the lane, reset and offer phases."""
+    streams = [Stream(r, rng) for r in range(4)]
+    for stream in streams:
+        channels = [stream.requester + 4 * q for q in range(4)]
+
+        # Five per queue for the rotation phase
+        for k in range(5):
+            for bg in range(4):
+                for channel in channels:
+                    stream.direct(channel, bg=bg, bank=(k + bg + channel) % 4)
+
+        # Two tag fills: three banks past their limit, the rest in bank group 3
+        for fill in range(2):
+            for k in range(12):
+                for channel in channels:
+                    if k < 10:
+                        stream.direct(channel, bg=0, bank=3 if fill == 0 else channel % 4)
+                        stream.direct(channel, bg=1, bank=channel % 4 if fill == 0 else 3)
+                        stream.direct(channel, bg=2, bank=(channel + 2) % 4)
+                    stream.direct(channel, bg=3, bank=k % 4)
+
+        # Every bank once
+        for bank in range(16):
+            for channel in channels:
+                stream.direct(channel, bg=bank >> 2, bank=bank & 3)
+
+        # Tags 0 to 22 in use at once
+        for k in range(LONE_TAG_COUNT):
+            for channel in channels:
+                stream.direct(channel, bg=k % 4, bank=(k >> 2) % 4)
+
+        # One channel of the requester's own partition at a time
+        for local in LANE_SEQUENCE:
+            stream.direct(4 * stream.requester + local)
+
+        # Local channel 0 around a core reset
+        for _ in range(72):
+            stream.direct(4 * stream.requester)
+
+    # Every channel of the requester's own partition, all tags and four more commands per bank
+    # group. Drawn apart so that the other cases keep their addresses.
+    offer_rng = random.Random(OFFER_SEED)
+    for stream in streams:
+        stream.rng = offer_rng
+        for k in range(OFFER_PER_CHANNEL):
+            for local in range(4):
+                stream.direct(4 * stream.requester + local, bg=k % 4, bank=(k // 4) % 4)
+    return streams
+
+
+def scores_streams(rng):
+    """r0 alone: one request per channel, then probes into the pair windows."""
+    streams = [Stream(r, rng) for r in range(4)]
+    first = streams[0]
+    for channel in range(16):
+        first.direct(channel)
+    for _ in range(SCORE_PROBES):
+        for pair in range(8):
+            first.in_window(1, SCORE_WINDOW_FIRST + pair)
+    return streams
+
+
+def scores_ring():
+    script = RingScript()
+    script.write(0, 0x08, 0x00)
+    for pair in range(8):
+        script.mask(SCORE_WINDOW_FIRST + pair, 3 << (2 * pair))
+    for node in range(1, 5):
+        script.write(node, 0x00, 0)
+        script.write(node, 0x01, 0)
+    script.read_mask(SCORE_WINDOW_FIRST + 5)
+    script.read(2, 0x01)
     return script
 
 
@@ -327,3 +411,7 @@ def generate(root):
     cpl_burst_ring().save(os.path.join(folder, "cpl_burst.ring"), "bound run set-up")
     config_ring().save(os.path.join(folder, "config.ring"), "pins, masks, registers and read back")
     reset_cfg_ring().save(os.path.join(folder, "reset_cfg.ring"), "registers around a ring reset")
+
+    save("tags", tags_streams(rng), "direct requests for bank-group rotation, tag fills, every bank, lanes, a reset and offers")
+    save("scores", scores_streams(rng), f"requester 0 into the pair windows from {SCORE_WINDOW_FIRST}")
+    scores_ring().save(os.path.join(folder, "scores.ring"), "pair windows, rewriter off, shifts zero")

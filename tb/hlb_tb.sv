@@ -216,6 +216,7 @@ module hlb_tb;
   int         latency_max [16];
   int         busy_permille = 0;
   logic [15:0] hold = '0;
+  logic [31:0] hold_tags [16];
   logic [7:0] throttle [16];
   logic [7:0] occupancy [16];
   int         inject [16];
@@ -239,6 +240,7 @@ module hlb_tb;
       .latency_max(latency_max[p]),
       .busy_permille(busy_permille),
       .hold(hold[p]),
+      .hold_tags(hold_tags[p]),
       .throttle(throttle[p]),
       .occupancy(occupancy[p]),
       .inject(inject[p]),
@@ -343,6 +345,18 @@ module hlb_tb;
   longint      window_end = -1;
   longint      window_accepted = 0;
 
+  // ARBITRATION AND SCORE STATE
+  bit          rotation_checks = 0;        // every queue head is in its partition and eligible
+  int          rotation_last [16];
+  bit          tag_order_checks = 0;       // every tag was free at the start and none is freed
+  int          tag_next [16];
+  bit          offer_checks = 0;           // every freed tag is issued again before the next one is freed
+  longint      offer_held [16][32];        // core edge from which the tag's record is surely held
+  int          offer_last [16];
+  longint      offer_last_free [16];       // earliest core edge at which that tag can have been freed
+  int          offer_covered = 0;          // frees with the tag after the last one surely held
+  logic [11:0] latency_average [16];       // 4 fraction bits
+
   // WINDOW TABLE AS SEEN FROM THE RING
   logic [15:0] mask_version [64][VERSIONS];
   longint      mask_from [64][VERSIONS];
@@ -356,6 +370,8 @@ module hlb_tb;
   int          cfg_low_window;             // the top keeps one low byte with its window
   logic [7:0]  cfg_low_byte;
   bit          bank_aware [4];
+  logic [2:0]  lat_shift [4];
+  logic [2:0]  avg_shift [4];
 
   function automatic logic [15:0] reset_mask(input int window);
     logic [15:0] mask = '0;
@@ -385,6 +401,8 @@ module hlb_tb;
     cfg_low_byte = '0;
     cfg_rewriter = 1;
     foreach (bank_aware[q]) bank_aware[q] = 1;
+    foreach (lat_shift[q]) lat_shift[q] = 3'd2;
+    foreach (avg_shift[q]) avg_shift[q] = 3'd3;
     foreach (protect_from[w]) protect_from[w] = FOREVER;
   endtask
 
@@ -451,6 +469,8 @@ module hlb_tb;
     end
     foreach (tag_owner[c, t]) tag_owner[c][t] = -1;
     foreach (bank_count[c, b]) bank_count[c][b] = 0;
+    foreach (latency_average[c]) latency_average[c] = '0;
+    foreach (rotation_last[c]) rotation_last[c] = -1;
   endtask
 
   initial begin
@@ -465,6 +485,7 @@ module hlb_tb;
       throttle[p] = '0;
       occupancy[p] = '0;
       inject[p] = 0;
+      hold_tags[p] = '0;
     end
     foreach (req_hdr[r]) req_hdr[r] = '0;
     foreach (stream_length[r]) begin
@@ -566,6 +587,8 @@ module hlb_tb;
     int bank;
     int bg;
     int limit;
+    int skipped;
+    int passed;
     command = cmd[p];
     r = command[63:62];
     index = command[61:48];
@@ -617,6 +640,28 @@ module hlb_tb;
       fail($sformatf("pc%02d bank group %0d: rq%0d entry %0d overtook an earlier request", p, bg, r, index));
     end
     last_order[r][p][bg] = order[r][index];
+
+    // Bank groups in rotation, and the lowest free tag
+    if (rotation_checks && rotation_last[p] >= 0) begin
+      skipped = -1;
+      for (int step = 1; step < 4; step++) begin
+        passed = (rotation_last[p] + step) % 4;
+        if (passed == bg) break;
+        if (queue_waiting(p, passed) > 0) skipped = passed;
+      end
+      if (skipped >= 0 || bad_now("rotation")) begin
+        fail($sformatf("pc%02d issued bank group %0d after %0d while bank group %0d was waiting", p, bg,
+                       rotation_last[p], skipped));
+      end
+    end
+    rotation_last[p] = bg;
+    if (tag_order_checks) begin
+      if (command[4:0] != 5'(tag_next[p]) || bad_now("tag_order")) begin
+        fail($sformatf("pc%02d issued tag %0d, expected the lowest free tag %0d", p, command[4:0], tag_next[p]));
+      end
+      tag_next[p]++;
+    end
+    if (offer_checks) offer_order(p, command[4:0]);
     if (word[41]) direct_waiting[r][p][bg]--;
 
     tag_owner[p][command[4:0]] = 4 * index + r;
@@ -643,13 +688,76 @@ module hlb_tb;
     latency = (core_edge - issue_edge[r][index]) / 2;
     if (latency > 255) latency = 255;
     expected_record[r][index] = {completion[39:8], 8'(latency), 4'(p), completion[7:5], word[40], word[63:48]};
+    average_update(p, 8'(latency));
     tag_owner[p][completion[4:0]] = -1;
     bank_count[p][word[122:121] * 4 + word[124:123]]--;
     state[r][index] = COMPLETED;
     capture_edge[p] = core_edge;
+    offer_held[p][completion[4:0]] = core_edge + 4;
+  endtask
+
+  // HELD RECORD ORDER
+  // A record captured on edge C is held from the clk_div2 edge after it, so the search of edge C + 4
+  // sees it, and its tag is free at C + 6 at the earliest. While commands wait, each freed tag is the
+  // only free one and is issued again at once, so the issues show the order of the frees. The next
+  // record is offered no earlier than the free of the one before it, and round robin then takes the
+  // first held tag after that one.
+  task automatic offer_order(input int p, input int tag);
+    int last;
+    int passed;
+    int skipped;
+    longint free_edge;
+    last = offer_last[p];
+    free_edge = offer_held[p][tag] + 2;
+    if (last >= 0) begin
+      skipped = -1;
+      for (int step = 1; step < 32; step++) begin
+        passed = (last + step) % 32;
+        if (passed == tag) break;
+        if (offer_held[p][passed] <= offer_last_free[p]) skipped = passed;
+      end
+      if (offer_held[p][(last + 1) % 32] <= offer_last_free[p]) begin
+        offer_covered++;
+        if (bad_now("offer_order")) skipped = (last + 2) % 32;
+      end
+      if (skipped >= 0) begin
+        fail($sformatf("pc%02d freed tag %0d after tag %0d while the record of tag %0d was held", p, tag, last,
+                       skipped));
+      end
+      if (free_edge < offer_last_free[p] + 2) free_edge = offer_last_free[p] + 2;
+    end
+    offer_last[p] = tag;
+    offer_last_free[p] = free_edge;
+    offer_held[p][tag] = FOREVER;
   endtask
 
   longint capture_edge [16];
+
+  function automatic int queue_waiting(input int p, input int bg);
+    int waiting = 0;
+    for (int r = 0; r < 4; r++) waiting += direct_waiting[r][p][bg];
+    return waiting;
+  endfunction
+
+  // SCORE MODEL
+  task automatic average_update(input int p, input logic [7:0] latency);
+    logic signed [12:0] difference;
+    logic signed [12:0] step;
+    difference = $signed({1'b0, latency, 4'd0}) - $signed({1'b0, latency_average[p]});
+    step = difference >>> avg_shift[p / 4];
+    latency_average[p] = latency_average[p] + step[11:0];
+  endtask
+
+  function automatic int latency_term(input int p);
+    return int'(latency_average[p][11:4] >> lat_shift[p / 4]);
+  endfunction
+
+  // Score of an idle channel, with nothing outstanding or in flight
+  function automatic int idle_score(input int p, input int offset);
+    int sum;
+    sum = latency_term(p) + offset;
+    return (sum > 255) ? 255 : sum;
+  endfunction
 
   // RECORD MONITOR
   logic [3:0]  rec_shown_valid = '0;
@@ -910,8 +1018,10 @@ module hlb_tb;
           if (mask != '0 && $countones(mask) <= WINDOW_MEMBERS_MAX) table_write(window, mask);
         end
       end
-    end else if (first[5:0] <= 6'd4 && address == 8'h02) begin
-      bank_aware[first[5:0] - 1] = data[0];
+    end else if (first[5:0] >= 6'd1 && first[5:0] <= 6'd4) begin
+      if (address == 8'h00) lat_shift[first[5:0] - 1] = data[2:0];
+      if (address == 8'h01) avg_shift[first[5:0] - 1] = data[2:0];
+      if (address == 8'h02) bank_aware[first[5:0] - 1] = data[0];
     end
   endtask
 
@@ -920,7 +1030,8 @@ module hlb_tb;
       for (int k = 0; k < RING_DEPTH; k++) ring_line[k] <= '0;
       ring_frames_back = 0;
     end else begin
-      if (cfg_checks) begin
+      // The ring's registers are on the scan chains, so shift data passes as ring bytes in test mode
+      if (cfg_checks && !test_mode && !scan_exit) begin
         if (cfg_out_valid != ring_line[RING_DEPTH - 1][9]) begin
           fail($sformatf("cfg_out_valid %b, expected %b", cfg_out_valid, ring_line[RING_DEPTH - 1][9]));
         end else if (cfg_out_valid && ring_line[RING_DEPTH - 1][8] && cfg_out_data != ring_line[RING_DEPTH - 1][7:0]) begin
@@ -936,7 +1047,7 @@ module hlb_tb;
         $display("TRACE ring %0d %0d %02h %0d %02h", cfg_edge, cfg_in_valid, cfg_in_data, cfg_out_valid, cfg_out_data);
       end
       ring_line[0] <= {cfg_in_valid, ring_expect_check, ring_expect_data};
-      if (!ring_expect_valid) ring_line[0] <= '0;
+      if (!ring_expect_valid || test_mode) ring_line[0] <= '0;
       for (int k = 1; k < RING_DEPTH; k++) ring_line[k] <= ring_line[k - 1];
     end
   end
@@ -1018,6 +1129,33 @@ module hlb_tb;
     rst_cfg_n = 1'b1;
     // A node takes bytes from the third clk_cfg edge after the release, behind its two-stage synchronizer
     @(posedge clk_cfg);
+  endtask
+
+  // POWER-ON
+  // From a random start a register whose clear net starts low sees no edge on it, and the divided
+  // domains see no clock until the dividers run, so their state survives the first reset in
+  // simulation though not in silicon. One reset cycle therefore runs unjudged before each test.
+  task automatic power_on();
+    repeat (2) @(posedge clk_core);
+    fork
+      begin
+        rst_core_n = 1'b0;
+        repeat (CORE_RESET_MIN) @(posedge clk_core);
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+      end
+      begin
+        rst_cfg_n = 1'b0;
+        repeat (CFG_RESET_MIN) @(posedge clk_cfg);
+        #1.3;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    repeat (300) begin
+      if (ctl_rst_n == 4'hf) break;
+      @(posedge clk_core);
+    end
+    core_cycles(8);
   endtask
 
   task automatic start(input int core_length, input int cfg_length);
@@ -1352,6 +1490,266 @@ module hlb_tb;
     end
   endtask
 
+  // Bank-group rotation, tag allocation, bank limits, completion liveness and the order of held records,
+  // all with direct requests. Requester r drives channels r, r + 4, r + 8 and r + 12, and partition r in
+  // the last three phases.
+  localparam int ROTATION_REQUESTS = 80;      // five per queue
+  localparam int FILL_REQUESTS = 168;         // 42 per channel
+  localparam int SWEEP_REQUESTS = 64;
+  localparam int LONE_REQUESTS = 92;          // tags 0 to 22 of every channel
+  localparam int LONE_TAG = 21;
+  localparam int LANE_STEPS = 10;
+  localparam int RESET_BEFORE = 32;
+  localparam int RESET_AFTER = 40;
+  localparam int SINGLE_TAGS = 3;             // no more than the commands left waiting after a fill
+  localparam int OFFER_FIRST = ROTATION_REQUESTS + 2 * FILL_REQUESTS + SWEEP_REQUESTS + LONE_REQUESTS + LANE_STEPS
+                               + RESET_BEFORE + RESET_AFTER;
+  localparam int OFFER_REQUESTS = 192;        // 48 per channel, 16 of them left waiting
+  localparam int OFFER_COVERED_MIN = 64;
+  int single_tag [SINGLE_TAGS] = '{20, 9, 30};
+
+  task automatic tags_outstanding(input int expected, input string phase);
+    int count;
+    for (int p = 0; p < 16; p++) begin
+      count = 0;
+      for (int t = 0; t < 32; t++) count += (tag_owner[p][t] >= 0);
+      if (count != expected || (p == 0 && bad_now("tag_fill"))) begin
+        fail($sformatf("pc%02d has %0d commands outstanding with completions held in the %s phase, expected %0d",
+                       p, count, phase, expected));
+      end
+    end
+  endtask
+
+  // Lets one tag of every channel complete, and holds the rest again before the command that
+  // takes it over can complete
+  task automatic single_release(input int tag);
+    int waited = 0;
+    bit all_done = 0;
+    foreach (tag_next[p]) tag_next[p] = tag;
+    foreach (hold_tags[p]) hold_tags[p] <= ~(32'(1) << tag);
+    hold <= '0;
+    while (!all_done && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+      all_done = 1;
+      for (int p = 0; p < 16; p++) all_done &= (tag_owner[p][tag] < 0);
+    end
+    hold <= 16'hffff;
+    foreach (hold_tags[p]) hold_tags[p] <= '0;
+    if (!all_done) fail($sformatf("tag %0d did not complete on every channel within 200 core cycles", tag));
+    core_cycles(60);
+  endtask
+
+  task automatic tag_order_start();
+    foreach (tag_next[p]) tag_next[p] = 0;
+    tag_order_checks = 1;
+  endtask
+
+  task automatic offer_start();
+    foreach (offer_held[p, t]) offer_held[p][t] = FOREVER;
+    foreach (offer_last[p]) offer_last[p] = -1;
+    offer_covered = 0;
+    offer_checks = 1;
+  endtask
+
+  task automatic send_each(input int count);
+    for (int r = 0; r < 4; r++) send(r, count);
+  endtask
+
+  task automatic test_tags();
+    load_cases("tags");
+    controllers(0, 2, 6);
+    rec_ready <= 4'hf;
+    start(CORE_RESET_MIN, CFG_RESET_MIN);
+    drive_enable = 1;
+
+    // Queues filled behind withheld cmd_ready, then drained in rotation
+    send_each(ROTATION_REQUESTS);
+    core_cycles(300);
+    for (int r = 0; r < 4; r++) begin
+      if (next_entry[r] != ROTATION_REQUESTS) fail($sformatf("rq%0d had %0d of %0d rotation requests accepted",
+                                                             r, next_entry[r], ROTATION_REQUESTS));
+    end
+    rotation_checks = 1;
+    controllers(100, 2, 6);
+    wait_drained(2000);
+    rotation_checks = 0;
+
+    controllers(100, 30, 40);
+
+    // Every tag taken in order while the completions are held, twice. After the first fill single
+    // tags complete alone, and each must be the one the next command takes.
+    for (int fill = 0; fill < 2; fill++) begin
+      hold <= 16'hffff;
+      tag_order_start();
+      send_each(FILL_REQUESTS);
+      core_cycles(400);
+      tags_outstanding(32, "fill");
+      for (int k = 0; k < SINGLE_TAGS && fill == 0; k++) begin
+        single_release(single_tag[k]);
+        tags_outstanding(32, "single tag");
+      end
+      tag_order_checks = 0;
+      hold <= '0;
+      wait_drained(3000);
+    end
+
+    // Every bank of every channel after the fills
+    send_each(SWEEP_REQUESTS);
+    wait_drained(2000);
+
+    // The last completion arrives alone, below the entries offered before it
+    hold <= 16'hffff;
+    tag_order_start();
+    send_each(LONE_REQUESTS);
+    core_cycles(300);
+    tags_outstanding(LONE_REQUESTS / 4, "lone tag");
+    tag_order_checks = 0;
+    foreach (hold_tags[p]) hold_tags[p] <= 32'(1) << LONE_TAG;
+    hold <= '0;
+    core_cycles(150);
+    foreach (hold_tags[p]) hold_tags[p] <= '0;
+    wait_drained(1000);
+
+    // One request at a time on single channels of each partition
+    for (int step = 0; step < LANE_STEPS; step++) begin
+      send_each(1);
+      wait_drained(400);
+    end
+
+    // A core reset while completions stream from local channel 0, then one request at a time. The
+    // reset before them starts the slots at 0, so that the single requests reach every slot in use.
+    core_reset(CORE_RESET_MIN);
+    wait_started();
+    controllers(100, 2, 4);
+    send_each(RESET_BEFORE);
+    core_cycles(40);
+    core_reset(CORE_RESET_MIN);
+    wait_started();
+    for (int r = 0; r < 4; r++) send_limit[r] = next_entry[r];
+    for (int step = 0; step < RESET_AFTER; step++) begin
+      send_each(1);
+      wait_drained(400);
+    end
+
+    // Held records of a partition's four channels, all for one requester, whose merge passes one of
+    // them a core cycle, so records pile up in the tables. Local channel 0 completes every tag and the
+    // others only eight at first, so that channel 0 then drains its pile alone, one record a cycle.
+    // The order of the frees shows in the tags issued again to the commands left waiting.
+    for (int r = 0; r < 4; r++) begin
+      next_entry[r] = OFFER_FIRST;
+      send_limit[r] = OFFER_FIRST;
+    end
+    controllers(100, 30, 40);
+    hold <= 16'hffff;
+    tag_order_start();
+    send_each(OFFER_REQUESTS);
+    core_cycles(600);
+    tags_outstanding(32, "offer");
+    tag_order_checks = 0;
+    offer_start();
+    foreach (hold_tags[p]) hold_tags[p] <= (p % 4 == 0) ? 32'h0 : 32'hffff_ff00;
+    hold <= '0;
+    core_cycles(300);
+    foreach (hold_tags[p]) hold_tags[p] <= '0;
+    wait_drained(3000);
+    offer_checks = 0;
+    if (offer_covered < OFFER_COVERED_MIN || bad_now("offer_covered")) begin
+      fail($sformatf("only %0d frees found the next tag's record surely held, expected %0d", offer_covered,
+                     OFFER_COVERED_MIN));
+    end
+  endtask
+
+  // Least-loaded choice between the two members of a pair window, from idle. Each probe sets the
+  // status of both members so that their scores are equal or one apart, with the latency averages
+  // followed from the records. Shifts are zero, so the average is the last latency.
+  localparam int PAIR_PROBES = 8;
+  localparam int PRIME_REQUESTS = 16;
+  localparam int STATUS_SETTLE = 40;          // status capture to the steering, with margin
+
+  task automatic status_offset(input int p, input int offset);
+    int low;
+    int high;
+    int occupancy_units;
+    low = (offset > 63) ? offset - 63 : 0;
+    high = (offset < 63) ? offset : 63;
+    occupancy_units = low + $urandom_range(high - low);
+    occupancy[p] <= 8'(4 * occupancy_units + $urandom_range(3));
+    throttle[p] <= 8'(4 * (offset - occupancy_units) + $urandom_range(3));
+  endtask
+
+  task automatic score_probe(input bit high, input int relation);
+    int index;
+    int window;
+    logic [15:0] mask;
+    int a;
+    int b;
+    int offset_a;
+    int offset_b;
+    int score_a;
+    int score_b;
+    int expected;
+    index = next_entry[0];
+    window = entry(0, index)[117:112];
+    mask = mask_version[window][versions[window] - 1];
+    a = -1;
+    b = -1;
+    for (int c = 0; c < 16; c++) begin
+      if (mask[c] && a < 0) a = c;
+      else if (mask[c]) b = c;
+    end
+    if ($countones(mask) != 2) begin
+      fail($sformatf("probe window %0d has mask %04h, expected two members", window, mask));
+      return;
+    end
+
+    // Scores a and b, with b lower than a by the relation
+    offset_a = high ? 118 + $urandom_range(8) : $urandom_range(20);
+    offset_b = latency_term(a) + offset_a - relation - latency_term(b);
+    if (offset_b < 0) begin
+      offset_a -= offset_b;
+      offset_b = 0;
+    end else if (offset_b > 126) begin
+      offset_a -= offset_b - 126;
+      offset_b = 126;
+    end
+    status_offset(a, offset_a);
+    status_offset(b, offset_b);
+    score_a = idle_score(a, offset_a);
+    score_b = idle_score(b, offset_b);
+    expected = (score_b < score_a) ? b : a;
+    if (bad_now("score")) expected = a + b - expected;
+    core_cycles(STATUS_SETTLE);
+
+    send(0, 1);
+    wait_issued(0, index + 1, 200);
+    if (state[0][index] != IDLE && channel_of[0][index] != expected) begin
+      fail($sformatf("window %0d request took pc%02d with scores pc%02d %0d and pc%02d %0d, expected pc%02d", window,
+                     channel_of[0][index], a, score_a, b, score_b, expected));
+    end
+    wait_drained(400);
+    core_cycles(8);
+  endtask
+
+  task automatic test_scores();
+    bit high [PAIR_PROBES] = '{0, 0, 0, 1, 1, 1, 1, 0};
+    int relation [PAIR_PROBES] = '{0, 1, -1, 1, 0, 1, -1, 1};
+    load_cases("scores");
+    load_ring("scores");
+    controllers(100, 10, 14);
+    rec_ready <= 4'hf;
+    start(CORE_RESET_MIN, CFG_RESET_MIN);
+    ring_play();
+    core_cycles(CONFIG_SETTLE);
+    drive_enable = 1;
+    send(0, PRIME_REQUESTS);
+    wait_drained(1000);
+    for (int probe = 0; probe < PAIR_PROBES; probe++) begin
+      for (int pair = 0; pair < 8; pair++) score_probe(high[probe], relation[probe]);
+    end
+    ring_play();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
@@ -1360,6 +1758,7 @@ module hlb_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     trace = $test$plusargs("trace");
     $display("hlb_tb: test %s, clk_core %0.3f ns", test_name, core_period);
+    power_on();
     case (test_name)
       "workload": test_workload();
       "burst": test_burst();
@@ -1370,6 +1769,8 @@ module hlb_tb;
       "cmd_hold": test_cmd_hold();
       "config": test_config();
       "divider": test_divider();
+      "tags": test_tags();
+      "scores": test_scores();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(20);

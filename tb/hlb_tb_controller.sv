@@ -13,6 +13,7 @@ module hlb_tb_controller (
   input  int          latency_max,
   input  int          busy_permille,
   input  logic        hold,            // keep every completion back
+  input  logic [31:0] hold_tags,       // keep these tags back, letting later ones of their bank pass
   input  logic [7:0]  throttle,
   input  logic [7:0]  occupancy,
   input  int          inject,          // completions for tags that are not outstanding, still to send
@@ -62,7 +63,7 @@ module hlb_tb_controller (
       pick = -1;
       if (!hold) begin
         foreach (due[i]) begin
-          if (pick < 0 && due[i] <= now) pick = i;
+          if (pick < 0 && due[i] <= now && !hold_tags[tags[i]]) pick = i;
         end
       end
       if (injected < inject && tags.size() == 0 && !cmd_valid) begin

@@ -23,6 +23,7 @@ module bgq_bench #(
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
   logic clk_div2 = 1'b0;
+  logic div2_last = 1'b0;
   logic divider_running = 1'b0;
   logic core_rst_n;
   logic div2_rst_n;
@@ -31,7 +32,8 @@ module bgq_bench #(
 
   // The divided clock toggles in the same time step as the core edge and ahead of every register
   // update, as the divider flop does in silicon. A clk_div2 register then samples the core
-  // registers as they were before the shared edge.
+  // registers as they were before the shared edge. div2_last marks a core cycle that ends on a
+  // clk_div2 rising edge, and is set at the falling core edge, away from the edges that sample it.
   always begin
     #HALF_PERIOD;
     clk_core = 1'b1;
@@ -40,6 +42,7 @@ module bgq_bench #(
     end
     #HALF_PERIOD;
     clk_core = 1'b0;
+    div2_last = divider_running && !clk_div2;
   end
 
   // DEVICE UNDER TEST
@@ -88,6 +91,7 @@ module bgq_bench #(
     .clk_div2(clk_div2),
     .div2_rst_n(div2_rst_n),
     .test_mode(1'b0),
+    .div2_last(div2_last),
     .lane_write(channel_write[CHANNEL]),
     .lane_data(lane_data),
     .pc_cmd_valid(pc_cmd_valid),
