@@ -49,11 +49,17 @@ source /opt/signoff/sdc.tcl
 # the top's band to the north edge of u_chan0 (about 160 um across, 12 um of channel and 13 um
 # into the band, 185 um in all). On M4 (20 ohm and 0.19 fF per um) that is about 66 ps unbuffered,
 # and with one BUFx4 repeater, clock to output and setup the top needs about 150 ps of its 476 ps.
-set core_inputs [get_ports {top_div_sync top_req*_valid top_req*_data* top_cpl*_ready}]
+set core_inputs [get_ports {top_div_sync top_req*_valid top_req*_data*}]
 set core_outputs [get_ports {top_cpl*_valid top_cpl*_tag* top_cpl*_rec*}]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 476 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
+
+# The completion lanes' ready comes straight from a register in the top, which needs clock to
+# output and the wire (about 150 ps), so it takes 400 ps and the partition's ready logic 552 ps.
+set ready_inputs [get_ports {top_cpl*_ready}]
+set_input_delay {*}$core_clock -max 400 $ready_inputs
+set_input_delay {*}$core_clock -min 0 $ready_inputs
 set_output_delay {*}$core_clock -max 476 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
@@ -65,12 +71,14 @@ set_output_delay {*}$core_clock -max 670 $div2_outputs
 set_output_delay {*}$core_clock -min 0 $div2_outputs
 
 # CONTROLLER COMMAND AND COMPLETION
+# The controllers take 670 ps at the block's ports. The top's port buffer and its wire to the
+# partition pin add up to 50 ps more, which flat timing showed missing at 670.
 set command_inputs [get_ports {pc*_cmd_ready pc*_cpl_valid pc*_cpl[*]}]
 set command_outputs [get_ports {pc*_cmd_valid pc*_cmd[*]}]
 set div2_clock [at_mean_arrival ctl_clk_div2]
-set_input_delay {*}$div2_clock -max 670 $command_inputs
+set_input_delay {*}$div2_clock -max 720 $command_inputs
 set_input_delay {*}$div2_clock -min 0 $command_inputs
-set_output_delay {*}$div2_clock -max 670 $command_outputs
+set_output_delay {*}$div2_clock -max 720 $command_outputs
 set_output_delay {*}$div2_clock -min 0 $command_outputs
 
 # CONTROLLER RESET
@@ -103,8 +111,12 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max 100 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set scan_clocks {clk_core clk_core clk_core clk_div2 clk_div2 clk_div2 clk_div4 clk_cfg}
+set scan_references [dict create]
+foreach clock_name [lsort -unique $scan_clocks] {
+  dict set scan_references $clock_name [at_mean_arrival $clock_name]
+}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set scan_clock [at_mean_arrival [lindex $scan_clocks $chain]]
+  set scan_clock [dict get $scan_references [lindex $scan_clocks $chain]]
   set_output_delay {*}$scan_clock -max 100 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
@@ -113,8 +125,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Both resets assert asynchronously and release through the partition's own synchronizers, so
 # hold has no meaning at the pins. The bounds keep every first stage within one period of its
 # clock from the pin.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
+# The bounds count from the pin, so the input delays stand at the ideal clock edge rather than at
+# the registers' mean arrival.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

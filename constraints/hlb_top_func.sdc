@@ -131,8 +131,12 @@ set scan_clocks {clk_core clk_core clk_core clk_cfg}
 for {set q 0} {$q < 4} {incr q} {
   lappend scan_clocks clk_core clk_core clk_core clk_div2 clk_div2 clk_div2 clk_div4 clk_cfg
 }
+set scan_references [dict create]
+foreach clock_name [lsort -unique $scan_clocks] {
+  dict set scan_references $clock_name [at_mean_arrival $clock_name]
+}
 for {set chain 0} {$chain < 36} {incr chain} {
-  set scan_clock [at_mean_arrival [lindex $scan_clocks $chain]]
+  set scan_clock [dict get $scan_references [lindex $scan_clocks $chain]]
   set_output_delay {*}$scan_clock -max 100 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
@@ -141,8 +145,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
 # Both resets assert asynchronously and release through each level's own synchronizers, so hold
 # has no meaning at the pins. The bounds keep every first stage, in the top and in the partitions,
 # within one period of its clock from the pin.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
+# The bounds count from the pin, so the input delays stand at the ideal clock edge rather than at
+# the registers' mean arrival.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

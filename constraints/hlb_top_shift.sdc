@@ -60,8 +60,10 @@ set_output_delay {*}$cfg_clock -min 0 $ring_outputs
 # RESETS
 # In this mode the reset pins reach the flop clears directly, past the synchronizers. The tester
 # holds them high through shift, so they are bounded like the other inputs and hold is not checked.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
+# The bounds count from the pin, so the input delays stand at the ideal clock edge rather than at
+# the registers' mean arrival.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
 set_max_delay 7000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 

@@ -210,21 +210,44 @@ proc scan_compare {a b} {
   return [expr {[lindex $a 1] - [lindex $b 1]}]
 }
 
-# The RTL ties the scan outputs low: drop that driver and hang the port on the chain's last flop.
+# The RTL ties the scan outputs low, and synthesis may share one tie cell among them behind buffers.
+# The port leaves that net for the chain's last flop, and the tie cell and buffers that then drive
+# nothing are removed.
+proc scan_drop_unloaded {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers $iterm
+  }
+  foreach iterm $drivers {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input != "NULL"} {
+        scan_drop_unloaded $block $input
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc scan_drive_port {block port net} {
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
-  if {$old != "NULL"} {
-    $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
-  }
+  $bterm disconnect
   $bterm connect $net
+  if {$old != "NULL"} {
+    scan_drop_unloaded $block $old
+  }
 }

@@ -1,6 +1,9 @@
 include = "signoff/hlb_chan.limits.toml"
 design = "designs/hlb_chan.json"
 
+# The timing audit of 1,200 ports took over an hour at 80,000 cells.
+patience = 2
+
 [files]
 synth = "build/hlb_chan/synth.v"
 def = "build/hlb_chan/final.def"
@@ -17,9 +20,18 @@ sdc = ["constraints/hlb_chan_shift.sdc"]
 
 # PORT BUDGETS TOWARD THE TOP
 [[timing.port]]
-name = ["top_req*", "top_cpl*", "top_div_sync"]
+name = ["top_req*", "top_div_sync"]
 modes = ["func"]
 input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["top_cpl*_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["top_cpl*_valid", "top_cpl*_tag*", "top_cpl*_rec*"]
+modes = ["func"]
 output_ns = [0.0, 0.476]
 
 [[timing.port]]
@@ -45,6 +57,17 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["top_cpl0_rec[22]", "top_cpl0_rec[23]", "top_cpl1_rec[22]", "top_cpl1_rec[23]"]
+reason = "the completion record's partition field, bits [23:22], is 0 in the partition and filled in by the top"
+
+[[allow]]
+what = "unread_input"
+names = ["pc*_sts[16]", "pc*_sts[17]", "pc*_sts[24]", "pc*_sts[25]"]
+reason = "the score takes occupancy and throttle in steps of four, so their two low bits are not read"
 
 # SCAN
 [[inserted]]

@@ -1,6 +1,9 @@
 include = "signoff/hlb_top.limits.toml"
 design = "designs/hlb_top.json"
 
+# The partition's timing audit took over an hour; the top has twice its ports.
+patience = 3
+
 [files]
 synth = "build/hlb_top/synth.v"
 def = "build/hlb_top/final.def"
@@ -39,7 +42,13 @@ name = "hlb_chan"
 lef = "build/hlb_chan/hlb_chan.lef"
 gds = "build/hlb_chan/final.gds"
 lib = { slow = "build/hlb_chan/hlb_chan_slow.lib", typical = "build/hlb_chan/hlb_chan_typical.lib", fast = "build/hlb_chan/hlb_chan_fast.lib" }
-report = "build/signoff/hlb_chan"
+report = "build/signoff/hlb_chan/report.json"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rq*_req_hdr[0]", "rq*_req_hdr[1]", "rq*_req_hdr[2]", "rq*_req_hdr[3]", "rq*_req_hdr[4]", "rq*_req_hdr[39]", "rq*_req_hdr[46]", "rq*_req_hdr[47]"]
+reason = "the header's address bits [4:0] (32-byte access) and [47:46] are ignored, and address bit 39 affects nothing, as the interface specification gives them"
 
 # SCAN
 [[inserted]]
@@ -49,6 +58,12 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
 
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+to = ["u_chan*.rst_core_n", "u_chan*.rst_cfg_n"]
+reason = "each partition takes the raw resets at its pins and releases them through its own reset synchronizers, which its own sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]

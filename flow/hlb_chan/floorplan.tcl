@@ -14,6 +14,10 @@ source flow/tracks.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # PINS
+set pin_exclusions {}
+proc place_pins_exclude {interval} {
+  lappend ::pin_exclusions -exclude $interval
+}
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] { get_full_name $port }]
 }
@@ -31,7 +35,17 @@ set middle [expr {$chan_width / 2.0}]
 set_io_pin_constraint -pin_names [port_names "ctl_*"] -region bottom:[expr {$middle - 3.0}]-[expr {$middle + 3.0}]
 set north_ports [port_names {top_* clk_core rst_core_n clk_cfg rst_cfg_n cfg_* test_mode scan_*}]
 set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 1.0
+# The M5 supply pairs reach the north and south edges every 5.4 um with their via stacks from M2;
+# pins beside them cannot be entered without breaking spacing, so those columns get no pin. Pins
+# stay on M5, since the top found no access to M3 pins inside the partition's obstruction.
+set strap_pitch 5.4
+for {set x 0.0} {$x < $chan_width} {set x [expr {$x + $strap_pitch}]} {
+  set x0 [expr {max(0.0, $x)}]
+  set x1 [expr {min($chan_width, $x + 0.912)}]
+  place_pins_exclude top:$x0-$x1
+  place_pins_exclude bottom:$x0-$x1
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 1.0 {*}$pin_exclusions
 
 # WELL TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
@@ -39,6 +53,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # SCAN FLOPS
 source flow/hlb_chan/scan_settings.tcl
 scan_swap $scan_exclude
+
+# RESET BYPASS MUXES
+# Repairs must keep their one-cell form, which lets functional mode cut the raw reset off.
+set_dont_touch [get_cells {*_reset_sync.u_mux *_reset_sync.u_select_inv}]
 
 source flow/hlb_chan/pdn.tcl
 

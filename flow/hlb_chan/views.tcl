@@ -21,11 +21,30 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+source flow/extraction.tcl
+set view_dir $::env(RESULTS_DIR)/views
+file mkdir $view_dir
+extract_for_timing views/hlb_chan_$corner
 
-write_timing_model -library_name hlb_chan_$corner build/hlb_chan/hlb_chan_$corner.lib
+write_timing_model -library_name hlb_chan_$corner $view_dir/hlb_chan_${corner}_registers.lib
+
+# FORWARDED CLOCK ARCS
+# The model leaves out arcs to pins in a clock network, so the top would see no path from clk_core to
+# ctl_clk_div2 and ctl_clk_div4, and could not measure its divided clocks. Two more models time these
+# pins as data: from the divider flops in functional mode, and through the bypass muxes in test mode.
+# scripts/view_clock_arcs.py adds their arcs to the pins, each under its test_mode condition.
+delete_generated_clock [get_clocks {ctl_clk_div2 ctl_clk_div4}]
+delete_generated_clock [get_clocks {clk_div2 clk_div4}]
+write_timing_model -library_name divided $view_dir/hlb_chan_${corner}_divided.lib
+set_case_analysis 1 [get_ports test_mode]
+delete_clock [all_clocks]
+write_timing_model -library_name bypass $view_dir/hlb_chan_${corner}_bypass.lib
+# The abstract keeps the real shapes within 2 um of the edges, so that the top can enter the pins,
+# and closes the rest of each layer in use.
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/hlb_chan/hlb_chan.lef
+  write_abstract_lef -edge_detail 2 build/hlb_chan/hlb_chan.lef
 }

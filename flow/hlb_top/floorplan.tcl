@@ -129,7 +129,19 @@ for {set q 0} {$q < 4} {incr q} {
   set middle [expr {[lindex $chan_x $q] + $chan_width / 2.0}]
   set_io_pin_constraint -pin_names [port_names "ctl${q}_*"] -region bottom:[expr {$middle - 3.0}]-[expr {$middle + 3.0}]
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 1.0
+# The M7 supply pairs reach the north and south edges with their via stacks from M2; pins beside
+# them cannot be entered without breaking spacing (as in the partition), so those columns get none.
+set pin_exclusions {}
+for {set x [expr {$m7_origin - 12.0}]} {$x < $top_width} {set x [expr {$x + 12.0}]} {
+  foreach strap [list $x [expr {$x + 2.544}]] {
+    set x0 [expr {max(0.0, $strap - 0.3)}]
+    set x1 [expr {min($top_width, $strap + 0.844)}]
+    if {$x1 > $x0} {
+      lappend pin_exclusions -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
+    }
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 1.0 {*}$pin_exclusions
 
 # WELL TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
@@ -137,6 +149,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # SCAN FLOPS
 source flow/hlb_top/scan_settings.tcl
 scan_swap $scan_exclude
+
+# RESET BYPASS MUXES
+# Repairs must keep their one-cell form, which lets functional mode cut the raw reset off.
+set_dont_touch [get_cells {*_reset_sync.u_mux *_reset_sync.u_select_inv}]
 
 source flow/hlb_top/pdn.tcl
 

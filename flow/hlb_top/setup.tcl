@@ -30,4 +30,10 @@ if {[info exists ::env(FROM_DB)]} {
 # CONSTRAINTS AND WIRES
 read_sdc constraints/${design}_func.sdc
 source $platform_dir/setRC.tcl
+
+# PARTITION CLOCK PINS BEFORE THE TREE
+# The unbuffered clock nets carry about 17 pF, and the timer takes the partitions' clock-to-output
+# arcs at that slew (1.9 ns for 0.67 ns), which placement repair chased as -1,004 ps. The pins get
+# the slew of a built tree's leaves until the tree exists.
+set_assigned_transition 30 [get_pins {u_chan*/clk_core u_chan*/clk_cfg}]
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8*}

@@ -1,0 +1,67 @@
+# One corner a session: with both corners loaded, the divided clocks inside the partitions' views
+# take the slow corner's latency at the fast one too, and the final stage saw hold met at the
+# partitions' scan inputs that sign-off reads as missed by up to 84 ps.
+set corner $::env(ECO_CORNER)
+set platform_dir $::env(PLATFORM_DIR)
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {RVT SLVT LVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+  }
+}
+source flow/$design/libraries.tcl
+foreach library $macro_libraries($corner) {
+  read_liberty $library
+}
+read_db $::env(FROM_DB)
+
+# The constraints pick this corner's figures where they have them. Scan shift has hold paths of its
+# own (the chain hops), which functional mode does not time, so it gets a session too.
+set ::env(SIGNOFF_ROLE) $corner
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source flow/$design/layers.tcl
+source flow/extraction.tcl
+set clock_tree_options {}
+set detailed_route_options {}
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8*}
+
+# REPAIR ON THE ROUTED LAYOUT
+# As in the final stage, a layout with shorts goes on unrepaired, so that its misses reach sign-off.
+if {[catch {extract_for_timing eco_before} message]} {
+  puts "eco: extraction stopped: $message"
+} else {
+  report_worst_slack -max
+  report_worst_slack -min
+}
+if {[info procs routed_repair] != ""} {
+  if {[catch routed_repair message]} {
+    puts "eco: routed repair stopped: $message"
+  }
+} else {
+  repair_timing -hold -hold_margin 15
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -verbose 1
+}
+write_db $::env(ECO_OUT)
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
+
+# REPORTS
+# A layout with shorts left by the router cannot be extracted; the reports then use the estimate.
+if {[catch {extract_for_timing eco} message]} {
+  puts "eco: extraction stopped: $message; the reports below use estimated parasitics"
+  estimate_parasitics -global_routing
+}
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end

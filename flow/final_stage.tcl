@@ -1,0 +1,46 @@
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/$design/layers.tcl
+
+# REPAIR ON THE ROUTED LAYOUT
+# Timing is repaired on extracted wires and the changed nets are routed again. The layout tool's
+# settings may name a routine of its own for this (routed_repair).
+# A layout that the router left with shorts cannot be extracted; it then goes on unrepaired, so
+# that its violations reach the reports.
+if {[info procs routed_repair] != ""} {
+  if {[catch routed_repair message]} {
+    puts "final: routed repair stopped: $message"
+  }
+} else {
+  extract_for_timing routed
+  repair_design
+  repair_timing -setup -max_passes 100
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS_DIR)/final_drc.rpt -verbose 1
+}
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break the spacing to wires.
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# CHECKS AND REPORTS
+if {[catch {extract_for_timing final} message]} {
+  puts "final: extraction stopped: $message; the reports below use estimated parasitics"
+  estimate_parasitics -global_routing
+}
+source flow/tree_report.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v

@@ -1,0 +1,2 @@
+set design hlb_chan
+source flow/final_stage.tcl

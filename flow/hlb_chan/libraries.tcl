@@ -1,0 +1,2 @@
+# MACRO VIEWS PER CORNER
+array set macro_libraries {slow {} fast {}}

@@ -1,0 +1,2 @@
+set design hlb_top
+source flow/eco_stage.tcl

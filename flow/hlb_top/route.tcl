@@ -1,0 +1,2 @@
+set design hlb_top
+source flow/route_stage.tcl
