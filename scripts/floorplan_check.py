@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Hold a level's floorplan and placement to the Scup-HLB design plan (Floorplan, Test)."""
+"""Hold a level's floorplan and its placed or routed layout to the Scup-HLB design plan (Floorplan, Test)."""
 import argparse
+import bisect
 import fnmatch
 import re
 import sys
@@ -72,6 +73,9 @@ def distance(a, b):
     return (dx * dx + dy * dy) ** 0.5
 
 
+ORIENTATIONS = {"N", "S", "W", "E", "FN", "FS", "FW", "FE"}
+
+
 def orient(x, y, orientation):
     return {
         "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
@@ -119,6 +123,8 @@ class Library:
         self.macros = {}
         self.sites = {}
         self.routing_layers = []
+        self.widths = {}
+        self.vias = {}
         self.problems = []
 
     def read(self, path):
@@ -128,7 +134,8 @@ class Library:
             raise InputError(f"cannot read LEF {path}: {error.strerror}")
         stack = []
         in_string = False
-        macro = pin = layer = site = None
+        macro = pin = layer = site = via = None
+        via_layer = None
         with text:
             for number, line in enumerate(text, 1):
                 # Quoted properties of the technology run over several lines and may hold keywords.
@@ -163,6 +170,8 @@ class Library:
                         layer = None
                     elif closed == "SITE":
                         site = None
+                    elif closed == "VIA":
+                        via = None
                     continue
                 if key in self.BLOCKS and words[-1] != ";":
                     name = words[1] if len(words) > 1 else key
@@ -176,9 +185,22 @@ class Library:
                         layer = name
                     elif key == "SITE" and len(stack) == 1:
                         site = name
+                    elif key == "VIA" and len(stack) == 1:
+                        via = name
+                        via_layer = None
+                        self.vias[via] = []
                     continue
                 if layer is not None and key == "TYPE" and words[1] == "ROUTING":
                     self.routing_layers.append(layer)
+                elif layer is not None and key == "WIDTH" and len(stack) == 1:
+                    self.widths[layer] = float(words[1])
+                elif via is not None and key == "LAYER":
+                    via_layer = words[1]
+                elif via is not None and key == "RECT":
+                    x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                    self.vias[via].append((via_layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                elif via is not None and key == "POLYGON":
+                    self.problems.append(f"{path}:{number}: polygon of via {via} is not read")
                 elif site is not None and key == "SIZE":
                     self.sites[site] = (float(words[1]), float(words[3]))
                 elif pin is not None and key in ("DIRECTION", "USE") and len(stack) == 2:
@@ -220,12 +242,22 @@ class Design:
     SKIPPED = {"VIAS", "SPECIALNETS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "GROUPS",
                "STYLES", "FILLS", "SCANCHAINS", "PINPROPERTIES", "SLOTS", "COMPONENTMASKSHIFT"}
     READ = {"COMPONENTS", "PINS", "NETS", "BLOCKAGES"}
+    WIRING = {"VIAS", "SPECIALNETS", "NONDEFAULTRULES"}
     HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS", "DIEAREA",
               "ROW", "TRACKS", "GCELLGRID", "HISTORY", "NAMESCASESENSITIVE"}
 
-    def __init__(self, path, with_nets=True):
+    def __init__(self, path, with_nets=True, library=None, layers=()):
         self.path = path
         self.with_nets = with_nets
+        # Metal on these layers is kept from the routed and special nets, with the vias that land on it.
+        self.library = library
+        self.layers = set(layers)
+        self.skipped = self.SKIPPED - self.WIRING if self.layers else self.SKIPPED
+        self.reading = self.READ | self.WIRING if self.layers else self.READ
+        self.vias = {}
+        self.rules = {}
+        self.wires = []
+        self.routed_nets = 0
         self.name = None
         self.dbu = None
         self.die = None
@@ -257,7 +289,7 @@ class Design:
         pending = []
         with text:
             for number, line in enumerate(text, 1):
-                if section in self.SKIPPED or (section == "NETS" and not self.with_nets):
+                if section in self.skipped or (section == "NETS" and not self.with_nets):
                     if line.lstrip().startswith("END "):
                         if line.split()[1] == section:
                             self.read_sections.add(section)
@@ -277,7 +309,7 @@ class Design:
                     else:
                         self.problem(number, f"unexpected {' '.join(words)}")
                     continue
-                if section is None and not pending and (words[0] in self.READ or words[0] in self.SKIPPED):
+                if section is None and not pending and (words[0] in self.reading or words[0] in self.skipped):
                     section = words[0]
                     count = int(words[1]) if len(words) > 2 and words[1].isdigit() else None
                     items = 0
@@ -458,6 +490,229 @@ class Design:
             connections.append((None if instance == "PIN" else unescape(instance), unescape(pin)))
             i = end + 1
         self.nets[unescape(words[1])] = connections
+        if self.layers and self.read_wiring(words, i, number, special=False):
+            self.routed_nets += 1
+
+    # WIRING
+    def read_vias(self, words, number):
+        shapes = []
+        rule = {}
+        layer = None
+        for group in self.groups(words, 2):
+            key = group[0]
+            if key in ("RECT", "POLYGON"):
+                layer = group[1]
+                shapes.append((layer, self.bounds(self.points(group[2:]))))
+            elif key == "MASK" and layer is not None:
+                shapes.append((layer, self.bounds(self.points(group[2:]))))
+            elif key in ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET"):
+                rule[key] = group[1:]
+            elif key != "PATTERN":
+                self.problem(number, f"via {words[1]}: unknown field {key}")
+                return
+        if rule:
+            shapes += self.generated_via(rule)
+        self.vias[words[1]] = shapes
+
+    @staticmethod
+    def generated_via(rule):
+        cut_x, cut_y = (int(value) for value in rule["CUTSIZE"])
+        bottom, cut, top = rule["LAYERS"]
+        space_x, space_y = (int(value) for value in rule["CUTSPACING"])
+        bottom_x, bottom_y, top_x, top_y = (int(value) for value in rule["ENCLOSURE"])
+        rows, columns = (int(value) for value in rule.get("ROWCOL", (1, 1)))
+        origin_x, origin_y = (int(value) for value in rule.get("ORIGIN", (0, 0)))
+        offsets = [int(value) for value in rule.get("OFFSET", (0, 0, 0, 0))]
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        shapes = []
+        for layer, (dx, dy), (ox, oy) in ((bottom, (bottom_x, bottom_y), offsets[0:2]),
+                                          (top, (top_x, top_y), offsets[2:4]), (cut, (0, 0), (0, 0))):
+            x = origin_x + ox
+            y = origin_y + oy
+            shapes.append((layer, (x - half_x - dx, y - half_y - dy, x + half_x + dx, y + half_y + dy)))
+        return shapes
+
+    def read_nondefaultrules(self, words, number):
+        widths = {}
+        for group in self.groups(words, 2):
+            if group[0] == "LAYER":
+                if "WIDTH" not in group:
+                    self.problem(number, f"rule {words[1]}: layer {group[1]} has no WIDTH")
+                    return
+                widths[group[1]] = int(group[group.index("WIDTH") + 1])
+        self.rules[words[1]] = widths
+
+    def read_specialnets(self, words, number):
+        i = 2
+        while i < len(words) and words[i] != "+":
+            i += 1
+        self.read_wiring(words, i, number, special=True)
+
+    def via_shapes(self, name):
+        """A via's shapes in database units, from the DEF's VIAS section or the technology LEF."""
+        shapes = self.vias.get(name)
+        if shapes is None and self.library is not None and name in self.library.vias:
+            shapes = [(layer, tuple(round(value * self.dbu) for value in box))
+                      for layer, box in self.library.vias[name]]
+            self.vias[name] = shapes
+        return shapes
+
+    def width(self, layer, rule):
+        if rule is not None:
+            widths = self.rules.get(rule)
+            if widths is None:
+                raise KeyError(f"rule {rule} is not in the NONDEFAULTRULES section")
+            if layer in widths:
+                return widths[layer]
+        if layer not in self.library.widths:
+            raise KeyError(f"layer {layer} has no WIDTH in the LEF")
+        return round(self.library.widths[layer] * self.dbu)
+
+    def keep(self, layer, box, net, special):
+        if layer in self.layers:
+            self.wires.append((layer, box, net, special))
+
+    def segment(self, layer, width, start, end, net, special):
+        if layer not in self.layers:
+            return
+        half = width / 2
+        x0, y0, start_ext = start
+        x1, y1, end_ext = end
+        if (x0, y0) > (x1, y1):
+            x0, y0, start_ext, x1, y1, end_ext = x1, y1, end_ext, x0, y0, start_ext
+        first = half if start_ext is None else start_ext
+        last = half if end_ext is None else end_ext
+        if x0 == x1:
+            box = (x0 - half, y0 - first, x0 + half, y1 + last)
+        elif y0 == y1:
+            box = (x0 - first, y0 - half, x1 + last, y0 + half)
+        else:
+            box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+        self.keep(layer, box, net, special)
+
+    def place_via(self, name, point, orientation, net, special):
+        shapes = self.via_shapes(name)
+        if shapes is None:
+            raise KeyError(f"via {name} is in no LEF or VIAS section")
+        if point is None:
+            raise KeyError(f"via {name} has no point")
+        metals = []
+        for layer, (x0, y0, x1, y1) in shapes:
+            if self.library is not None and layer in self.library.routing_layers:
+                metals.append(layer)
+            if layer in self.layers:
+                a = orient(x0, y0, orientation)
+                b = orient(x1, y1, orientation)
+                self.keep(layer, (point[0] + min(a[0], b[0]), point[1] + min(a[1], b[1]),
+                                  point[0] + max(a[0], b[0]), point[1] + max(a[1], b[1])), net, special)
+        return metals
+
+    def read_wiring(self, words, i, number, special):
+        """Read the routed paths of a net from words[i] on; True when it holds any wire or via."""
+        net = unescape(words[1])
+        rule = None
+        if not special and "NONDEFAULTRULE" in words:
+            rule = words[words.index("NONDEFAULTRULE") + 1]
+        layer = width = last = None
+        virtual = False
+        wired = False
+        count = len(words)
+        try:
+            while i < count:
+                word = words[i]
+                if word == "+":
+                    key = words[i + 1]
+                    i += 2
+                    if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"):
+                        if key == "SHIELD":
+                            i += 1
+                        layer, width, i = self.path_start(words, i, special, rule)
+                        last = None
+                    elif layer is not None and special and key in ("SHAPE", "STYLE", "MASK"):
+                        i += 1
+                    elif special and key in ("RECT", "POLYGON"):
+                        layer = None
+                        end = i + 1
+                        while end < count and words[end] != "+":
+                            end += 1
+                        self.keep(words[i], self.bounds(self.points(words[i + 1:end])), net, special)
+                        wired = True
+                        i = end
+                    elif special and key == "VIA":
+                        layer = None
+                        name = words[i]
+                        orientation = words[i + 1] if words[i + 1] in ORIENTATIONS else "N"
+                        end = i + 1
+                        while end < count and words[end] != "+":
+                            end += 1
+                        for x, y in self.points(words[i + 1:end]):
+                            self.place_via(name, (x, y), orientation, net, special)
+                        wired = True
+                        i = end
+                    else:
+                        layer = None
+                    continue
+                if layer is None:
+                    i += 1
+                    continue
+                if word == "NEW":
+                    layer, width, i = self.path_start(words, i + 1, special, rule)
+                    last = None
+                elif word == "(":
+                    end = words.index(")", i)
+                    values = words[i + 1:end]
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    point = (x, y, int(values[2]) if len(values) > 2 else None)
+                    if last is not None and not virtual:
+                        self.segment(layer, width, last, point, net, special)
+                        wired = True
+                    last = point
+                    virtual = False
+                    i = end + 1
+                elif word == "RECT":
+                    dx0, dy0, dx1, dy1 = (int(value) for value in words[i + 2:i + 6])
+                    self.keep(layer, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1), net, special)
+                    wired = True
+                    i += 7
+                elif word == "VIRTUAL":
+                    virtual = True
+                    i += 1
+                elif word in ("MASK", "STYLE", "TAPERRULE"):
+                    i += 2
+                elif word == "TAPER":
+                    i += 1
+                else:
+                    orientation = "N"
+                    step = 1
+                    if i + 1 < count and words[i + 1] in ORIENTATIONS:
+                        orientation = words[i + 1]
+                        step = 2
+                    metals = self.place_via(word, last, orientation, net, special)
+                    wired = True
+                    if layer in metals and len(metals) == 2:
+                        layer = metals[1 - metals.index(layer)]
+                        if not special:
+                            width = self.width(layer, rule) if layer in self.layers else None
+                    i += step
+        except (IndexError, ValueError, KeyError, TypeError) as error:
+            detail = error.args[0] if isinstance(error, KeyError) else "wiring cannot be read"
+            self.problem(number, f"net {net}: {detail}")
+        return wired
+
+    def path_start(self, words, i, special, rule):
+        layer = words[i]
+        if special:
+            return layer, int(words[i + 1]), i + 2
+        width = self.width(layer, rule) if layer in self.layers else None
+        return layer, width, i + 1
+
+    @staticmethod
+    def bounds(points):
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return (min(xs), min(ys), max(xs), max(ys))
 
     def place(self, library):
         unknown = set()
@@ -477,15 +732,32 @@ class Design:
 
 
 # RULES
+def read_pending(path, prefix):
+    """Rules kept open by rows PREFIX+RULE of the pending list."""
+    if not path:
+        return set()
+    try:
+        text = open(path, encoding="utf-8")
+    except OSError as error:
+        raise InputError(f"cannot read the pending list {path}: {error.strerror}")
+    rules = set()
+    with text:
+        for line in text:
+            words = line.split()
+            if words and words[0].startswith(prefix):
+                rules.add(words[0][len(prefix):])
+    return rules
+
+
 class Check:
-    def __init__(self, level, open_rules=()):
-        self.level = LEVELS[level]
+    def __init__(self, open_rules=()):
         self.failures = 0
         self.open_rules = set(open_rules)
 
-    def report(self, rule, passed, text):
-        # A rule listed as open must still fail; once it passes, its row has to go
-        if rule in self.open_rules:
+    def report(self, rule, passed, text, measured=True):
+        # A rule listed as open must still fail; once it passes, its row has to go.
+        # One that could not be measured fails whether it is listed or not.
+        if rule in self.open_rules and measured:
             if passed:
                 print(f"FAIL {rule}: listed as open but passes, remove its row: {text}")
                 self.failures += 1
@@ -496,16 +768,30 @@ class Check:
         if not passed:
             self.failures += 1
 
+    def figure(self, rule, function, *inputs):
+        """A figure that is reported and not judged; one that cannot be measured fails."""
+        if any(value is None for value in inputs):
+            self.report(rule, False, "not measured, an input is missing", measured=False)
+            return
+        try:
+            print(f"FIGURE {rule}: {function(*inputs)}")
+        except InputError as error:
+            self.report(rule, False, str(error), measured=False)
+        except Exception as error:
+            self.report(rule, False, f"figure stopped: {type(error).__name__}: {error}", measured=False)
+
     def run(self, rule, function, *inputs):
         if any(value is None for value in inputs):
-            self.report(rule, False, "not measured, an input is missing")
+            self.report(rule, False, "not measured, an input is missing", measured=False)
             return
         try:
             passed, text = function(*inputs)
         except InputError as error:
-            passed, text = False, str(error)
+            self.report(rule, False, str(error), measured=False)
+            return
         except Exception as error:
-            passed, text = False, f"check stopped: {type(error).__name__}: {error}"
+            self.report(rule, False, f"check stopped: {type(error).__name__}: {error}", measured=False)
+            return
         self.report(rule, passed, text)
 
 
@@ -513,7 +799,8 @@ def um(value, dbu):
     return value / dbu
 
 
-def check_utilization(floorplan, library, target):
+def utilization(floorplan, library):
+    """Cell area over the area of all rows, with the rows that overlap; fill and decap are left out."""
     site_area = {}
     for name, (width, height) in library.sites.items():
         site_area[name] = width * height
@@ -528,7 +815,7 @@ def check_utilization(floorplan, library, target):
         for row in range(rows):
             by_height.setdefault(y + row * step[1], []).append((x, x + span, name))
     if free == 0:
-        return False, "no rows in the floorplan"
+        raise InputError("no rows")
     overlapping = []
     for spans in by_height.values():
         spans.sort()
@@ -545,14 +832,26 @@ def check_utilization(floorplan, library, target):
             cells += 1
             area += macro.width * macro.height
     if cells == 0:
-        return False, "no standard cells in the floorplan"
-    utilization = area / free
-    passed = abs(utilization - target) <= UTILIZATION_TOLERANCE and not overlapping
-    text = (f"{utilization:.3f} ({area:,.1f} um2 of {cells:,} cells over {free:,.1f} um2 of rows; "
-            f"target {target:.2f} +/- {UTILIZATION_TOLERANCE:.2f})")
+        raise InputError("no standard cells")
+    text = f"{area / free:.3f} ({area:,.1f} um2 of {cells:,} cells over {free:,.1f} um2 of rows"
+    return area / free, text, overlapping
+
+
+def check_utilization(floorplan, library, target):
+    share, text, overlapping = utilization(floorplan, library)
+    passed = abs(share - target) <= UTILIZATION_TOLERANCE and not overlapping
+    text += f"; target {target:.2f} +/- {UTILIZATION_TOLERANCE:.2f})"
     if overlapping:
         text += f"; rows overlap: {listed(overlapping)}"
     return passed, text
+
+
+def layout_utilization(layout, library):
+    share, text, overlapping = utilization(layout, library)
+    text += "; reported only, the target holds for the floorplan)"
+    if overlapping:
+        text += f"; rows overlap: {listed(overlapping)}"
+    return text
 
 
 def check_outline(design):
@@ -570,7 +869,7 @@ def check_outline(design):
 def check_orientation(floorplan, placed, library, level):
     seen = {}
     wrong = {}
-    for role, design in (("floorplan", floorplan), ("placed", placed)):
+    for role, design in (("floorplan", floorplan), ("layout", placed)):
         for name, component in design.components.items():
             macro = library.macros.get(component.master)
             if macro is None or not macro.is_block():
@@ -843,6 +1142,39 @@ def check_m7(placed):
     return True, text
 
 
+def check_m7_wires(floorplan, layout):
+    """No metal of the layout on M7 overlaps a stripe that the floorplan reserves for the chip network."""
+    dbu = layout.dbu
+    stripes = sorted(box for kind, layer, box in floorplan.blockages if kind == "LAYER" and layer == "M7")
+    if not stripes:
+        return False, "no M7 blockages in the floorplan"
+    if layout.routed_nets == 0:
+        return False, "no routed signal net in the layout"
+    starts = [box[0] for box in stripes]
+    shapes = {False: 0, True: 0}
+    inside = {False: [], True: []}
+    shapes_of_pins = [(layer, box, name, pin.special or pin.use in ("POWER", "GROUND"))
+                      for name, pin in layout.pins.items() for layer, box in pin.shapes]
+    for layer, box, net, special in layout.wires + shapes_of_pins:
+        if layer != "M7":
+            continue
+        shapes[special] += 1
+        # The stripes are disjoint, so the search walks west only while they still reach the shape.
+        k = bisect.bisect_left(starts, box[2]) - 1
+        while k >= 0 and stripes[k][2] > box[0]:
+            if overlaps(box, stripes[k]):
+                inside[special].append(f"{net} at x {um(box[0], dbu):.3f} y {um(box[1], dbu):.3f}")
+                break
+            k -= 1
+    text = (f"{len(inside[False]):,} of {shapes[False]:,} signal shapes and {len(inside[True]):,} of "
+            f"{shapes[True]:,} supply shapes (wires, vias and pins) on M7 inside the floorplan's "
+            f"{len(stripes)} reserved stripes; "
+            f"{layout.routed_nets:,} of {len(layout.nets):,} nets routed")
+    if inside[False] or inside[True]:
+        return False, f"{text}; {listed(inside[False] + inside[True])}"
+    return True, text
+
+
 # SCAN CHAINS
 class Netlist:
     def __init__(self, design, library):
@@ -1036,23 +1368,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--floorplan-def", required=True)
-    parser.add_argument("--placed-def", required=True)
+    parser.add_argument("--layout-def", "--placed-def", dest="layout_def", required=True,
+                        help="placed or routed DEF that the rules other than utilization judge")
+    parser.add_argument("--routed", action="store_true",
+                        help="the layout DEF is routed: its nets must hold wires, and the top's M7 wires are checked")
     parser.add_argument("--lef", required=True, action="append")
     parser.add_argument("--settings", help="floorplan script to read the routing layers from "
                                            "(default flow/LEVEL/floorplan.tcl)")
     parser.add_argument("--pending", help="list of open items; rows LEVEL_floorplan_RULE keep that rule open")
     args = parser.parse_args()
-    open_rules = []
-    if args.pending:
-        prefix = f"{args.level}_floorplan_"
-        with open(args.pending) as text:
-            for line in text:
-                words = line.split()
-                if words and words[0].startswith(prefix):
-                    open_rules.append(words[0][len(prefix):])
-    check = Check(args.level, open_rules)
     level = args.level
     settings = Path(args.settings) if args.settings else REPOSITORY / "flow" / level / "floorplan.tcl"
+    try:
+        check = Check(read_pending(args.pending, f"{level}_floorplan_"))
+    except InputError as error:
+        Check().report("inputs", False, str(error))
+        return 1
 
     # Inputs
     problems = []
@@ -1063,13 +1394,14 @@ def main():
         except InputError as error:
             problems.append(str(error))
         except (ValueError, IndexError):
-            problems.append(f"{path}: a CLASS, SIZE or PIN statement cannot be read")
+            problems.append(f"{path}: a CLASS, SIZE, WIDTH, RECT or PIN statement cannot be read")
     problems += library.problems
     designs = {}
-    inputs = (("floorplan", args.floorplan_def, False), ("placed", args.placed_def, True))
-    for role, path, with_nets in inputs:
+    wire_layers = {"M7"} if args.routed else set()
+    inputs = (("floorplan", args.floorplan_def, False, set()), ("layout", args.layout_def, True, wire_layers))
+    for role, path, with_nets, layers in inputs:
         try:
-            design = Design(path, with_nets)
+            design = Design(path, with_nets, library, layers)
         except InputError as error:
             problems.append(str(error))
             continue
@@ -1089,26 +1421,32 @@ def main():
             continue
         designs[role] = design
     floorplan = designs.get("floorplan")
-    placed = designs.get("placed")
+    layout = designs.get("layout")
+    if args.routed and layout is not None and wire_layers and layout.routed_nets == 0:
+        problems.append(f"{args.layout_def}: no net holds a wire, so it is not routed")
     if problems:
         check.report("inputs", False, f"{len(problems)} problems: {'; '.join(problems[:5])}")
     else:
+        routed = f" ({layout.routed_nets:,} with wires)" if wire_layers else ""
         check.report("inputs", True, f"{len(floorplan.components):,} components in the floorplan, "
-                                     f"{len(placed.components):,} placed, {len(placed.nets):,} nets, "
-                                     f"{len(library.macros):,} LEF macros")
+                                     f"{len(layout.components):,} in the layout, {len(layout.nets):,} nets"
+                                     f"{routed}, {len(library.macros):,} LEF macros")
 
-    check.run("utilization", check_utilization, floorplan, library, check.level["utilization"])
+    check.run("utilization", check_utilization, floorplan, library, LEVELS[level]["utilization"])
+    check.figure("layout_utilization", layout_utilization, layout, library)
     if level == "hlb_top":
-        check.run("outline", check_outline, placed)
-    check.run("macro_orientation", check_orientation, floorplan, placed, library, level)
+        check.run("outline", check_outline, layout)
+    check.run("macro_orientation", check_orientation, floorplan, layout, library, level)
     if level == "hlb_top":
-        check.run("keepouts", check_keepouts, placed, library)
-        check.run("plain_channels", check_channels, placed, library)
-    check.run("pin_sides", check_pins, placed, library, level)
-    check.run("routing_layers", check_layers, placed, library, level, settings)
+        check.run("keepouts", check_keepouts, layout, library)
+        check.run("plain_channels", check_channels, layout, library)
+    check.run("pin_sides", check_pins, layout, library, level)
+    check.run("routing_layers", check_layers, layout, library, level, settings)
     if level == "hlb_top":
-        check.run("m7_reservation", check_m7, placed)
-    check.run("scan_chains", check_scan, placed, library, level)
+        check.run("m7_reservation", check_m7, layout)
+        if args.routed:
+            check.run("m7_wires", check_m7_wires, floorplan, layout)
+    check.run("scan_chains", check_scan, layout, library, level)
     return 1 if check.failures else 0
 
 
