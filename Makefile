@@ -12,31 +12,47 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: all synth place views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: all synth place route equivalence gds images routed-checks signoff-runs signoff targets coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
 
 # LAYOUT STAGES
 # Each stage's inputs; a stage redoes only when one of them changes content.
-FLOW_COMMON = flow/scan.tcl flow/tracks.tcl flow/place_repair.tcl
+FLOW_COMMON = flow/scan.tcl flow/tracks.tcl flow/place_repair.tcl flow/port_buffers.tcl
 STAGE_INPUTS_hlb_chan/2_floorplan = build/hlb_chan/synth.v $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
   $(addprefix flow/hlb_chan/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
 STAGE_INPUTS_hlb_chan/3_place = build/hlb_chan/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
   $(addprefix flow/hlb_chan/,setup.tcl place.tcl scan_settings.tcl)
-STAGE_INPUTS_hlb_chan/views = build/hlb_chan/3_place.odb constraints/hlb_chan_func.sdc flow/hlb_chan/views.tcl
+STAGE_INPUTS_hlb_chan/views = build/hlb_chan/6_final.odb constraints/hlb_chan_func.sdc flow/hlb_chan/views.tcl \
+  flow/extraction.tcl scripts/view_clock_arcs.py
 STAGE_INPUTS_hlb_top/2_floorplan = build/hlb_top/synth.v build/hlb_chan/views.done $(FLOW_COMMON) constraints/hlb_top_func.sdc \
   $(addprefix flow/hlb_top/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
 STAGE_INPUTS_hlb_top/3_place = build/hlb_top/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_top_func.sdc \
   $(addprefix flow/hlb_top/,setup.tcl place.tcl scan_settings.tcl)
 
+ROUTE_COMMON = flow/corners.tcl flow/extraction.tcl flow/port_buffers.tcl flow/tree_report.tcl flow/tree_repair.tcl tools/layout_settings.tcl
+$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/4_cts = build/$(level)/3_place.odb $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
+  constraints/$(level)_func.sdc flow/$(level)/cts.tcl))
+$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/5_route = build/$(level)/4_cts.odb $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
+  constraints/$(level)_func.sdc flow/route_stage.tcl flow/$(level)/route.tcl flow/$(level)/layers.tcl))
+$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/6_final = build/$(level)/5_route.odb $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
+  constraints/$(level)_func.sdc flow/final_stage.tcl flow/$(level)/final.tcl flow/$(level)/layers.tcl))
+STAGE_INPUTS_hlb_top/7_eco = build/hlb_top/6_final.odb $(ROUTE_COMMON) flow/hlb_top/libraries.tcl \
+  constraints/hlb_top_func.sdc constraints/hlb_top_shift.sdc flow/eco_stage.tcl flow/hlb_top/eco.tcl flow/hlb_top/layers.tcl
+build/hlb_top/7_eco.inputs: build/hlb_top/6_final.odb
+$(foreach level,$(LEVELS),$(eval build/$(level)/4_cts.inputs: build/$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval build/$(level)/5_route.inputs: build/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval build/$(level)/6_final.inputs: build/$(level)/5_route.odb))
+
 build/hlb_chan/2_floorplan.inputs: build/hlb_chan/synth.v
 build/hlb_chan/3_place.inputs: build/hlb_chan/2_floorplan.odb
-build/hlb_chan/views.inputs: build/hlb_chan/3_place.odb
+build/hlb_chan/views.inputs: build/hlb_chan/6_final.odb
 build/hlb_top/2_floorplan.inputs: build/hlb_top/synth.v build/hlb_chan/views.done
 build/hlb_top/3_place.inputs: build/hlb_top/2_floorplan.odb
 
 place: build/hlb_chan/3_place.odb build/hlb_top/3_place.odb
+route: build/hlb_chan/6_final.odb build/hlb_top/7_eco.odb
 views: build/hlb_chan/views.done
 
 # FLOORPLAN SIZES
@@ -62,7 +78,55 @@ check: synth
 	done; exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: unit-benches check placed-checks
+# The gate-level runs pick their netlists when make reads its files, so they run in a make of
+# their own once the routed netlists exist.
+ci: unit-benches coverage check placed-checks routed-checks equivalence
+	$(MAKE) --no-print-directory gate-sim
+
+# GDS
+# Each level's GDS from its routed DEF and the kit's cell layouts. The top takes the partition's own GDS in
+# place of its abstract. The register files have no layout and stay empty cells, which the sign-off decks
+# take as black boxes.
+GDS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+KIT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_LEF)/fakeregfile_128x64.lef
+GDS_MERGE = $(GDS_PYTHON) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/*.gds)) \
+  --blackbox fakeregfile_128x64
+
+gds: build/hlb_chan/final.gds build/hlb_top/final.gds
+
+build/hlb_chan/final.gds: build/hlb_chan/6_final.odb scripts/gds_merge.py
+	$(GDS_MERGE) --def build/hlb_chan/final.def --out $@
+
+build/hlb_top/final.gds: build/hlb_top/7_eco.odb build/hlb_chan/final.gds build/hlb_chan/views.done \
+  scripts/gds_merge.py
+	$(GDS_MERGE) --lef build/hlb_chan/hlb_chan.lef --gds build/hlb_chan/final.gds --def build/hlb_top/final.def --out $@
+
+# PICTURES
+# final.png from the routed DEF, where the top shows the partitions as abstracts; final_gds.png from the GDS.
+IMAGE_LEFS_hlb_chan = $(KIT_LEFS)
+IMAGE_LEFS_hlb_top = $(KIT_LEFS) build/hlb_chan/hlb_chan.lef
+IMAGE_RESOLUTION_hlb_chan = 0.25
+IMAGE_RESOLUTION_hlb_top = 0.4
+IMAGE_WIDTH_hlb_chan = 500
+IMAGE_WIDTH_hlb_top = 1200
+IMAGE_MAX_BYTES = 1000000
+
+images: $(foreach level,$(LEVELS),build/$(level)/final.png build/$(level)/final_gds.png)
+
+build/%/final.png: build/%/6_final.odb scripts/layout_image.tcl
+	rm -f $@
+	LAYOUT_LEFS="$(IMAGE_LEFS_$*)" LAYOUT_DEF=build/$*/final.def LAYOUT_PNG=$@ LAYOUT_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit scripts/layout_image.tcl > build/$*/image.log 2>&1 \
+	  || { tail -5 build/$*/image.log; exit 1; }
+	@test -s $@ || { echo "no picture, see build/$*/image.log"; exit 1; }
+	@test $$(stat -c %s $@) -le $(IMAGE_MAX_BYTES) || { echo "$@ is over $(IMAGE_MAX_BYTES) bytes"; exit 1; }
+
+build/%/final_gds.png: build/%/final.gds scripts/gds_image.py
+	$(GDS_PYTHON) scripts/gds_image.py --gds $< --out $@ --width $(IMAGE_WIDTH_$*)
+	@test $$(stat -c %s $@) -le $(IMAGE_MAX_BYTES) || { echo "$@ is over $(IMAGE_MAX_BYTES) bytes"; exit 1; }
 
 # PLACED LEVELS
 # Constraints and taps of each placed level, the floorplan and scan targets, and the top's cuts.
@@ -78,6 +142,48 @@ placed-checks: place
 	done; \
 	$(PYTHON) scripts/cut_count.py --def build/hlb_top/3_place.def --sizes flow/hlb_top/sizes.tcl \
 	  --lef build/hlb_chan/hlb_chan.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/slvt_share.py --chan-def build/hlb_chan/3_place.def --top-def build/hlb_top/3_place.def \
+	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
+	exit $$status
+
+# EQUIVALENCE
+# Each level's routed netlist against its RTL, with the partitions and register files compared at
+# their pins at the top.
+equivalence: $(addprefix equivalence-,$(LEVELS))
+
+# ROUTED LEVELS
+# Router violations and slack of both routed levels, by the sign-off tool's own checks, in CI.
+routed-checks: gds
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only routing,slack --out build/signoff-routed-$$level || status=1; \
+	done; exit $$status
+
+# FULL SIGN-OFF
+# Every check of each level, the partition first since the top reads its verdict, one run at a time;
+# then flat timing, the clock trees, the gate-level runs and the targets. Every step runs, and any
+# failure fails.
+signoff-runs: gds
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; exit $$status
+
+signoff:
+	@status=0; for step in signoff-runs equivalence flat-timing clock-trees gate-sim targets; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; exit $$status
+
+# TARGETS
+# What sign-off does not measure, on the routed levels and the reports of both levels' full sign-off runs.
+targets:
+	@status=0; for level in $(LEVELS); do \
+	  echo "$$level:"; \
+	  $(PYTHON) scripts/floorplan_check.py --level $$level --floorplan-def build/$$level/2_floorplan.def \
+	    --layout-def build/$$level/final.def --routed $(CHECK_LEFS) --pending signoff/pending || status=1; \
+	done; \
+	$(PYTHON) scripts/slvt_share.py --chan-def build/hlb_chan/final.def --top-def build/hlb_top/final.def \
+	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
+	$(PYTHON) scripts/ir_sum.py --chan-report build/signoff/hlb_chan/report.json \
+	  --top-report build/signoff/hlb_top/report.json --pending signoff/pending || status=1; \
 	exit $$status
 
 # UNIT TESTBENCHES AND PROTOCOL MODELS
@@ -85,9 +191,17 @@ unit-benches:
 	tests/steer/run.sh +seed=1
 	tests/bgq/run.sh
 	bash tests/floorplan_check_bad.sh
+	bash tests/targets/run.sh
+	bash tests/gds/run.sh
+	$(MAKE) --no-print-directory flat-bad
 
 model:
 	bash model/murphi/run.sh
+
+# RTL COVERAGE
+# Line and branch coverage of the RTL over the top-level bench's runs, then the measurement's bad inputs.
+coverage:
+	tests/coverage/run.sh
 
 early: synth
 	@status=0; for level in $(LEVELS); do \

@@ -273,6 +273,13 @@ register after the centre merge. A lane that is not taken keeps its ready low,
 and the partition holds the record in its timestamp-table entry meanwhile, so a
 controller completion is never lost.
 
+The partition's lane output chooses every take of a ``clk_div2`` cycle in its
+first core cycle, round robin over four slots (two lanes in each of two core
+cycles), and registers the taken flags on the middle core edge. A record taken
+for the second core cycle cannot count on the top's ready in that cycle, so each
+lane has a second register. A tag is freed when its record enters a lane
+register.
+
 Release reads the head slot when its valid bit is set into a 3-entry output
 skid that counts the reads in flight. With ``rq*_cpl_ready`` held high one
 record per cycle leaves each requester. ``rq*_cpl_valid`` and ``rq*_cpl_rec``
@@ -348,7 +355,10 @@ Channel partition
 The queue is written on ``clk_core`` and read on ``clk_div2``, and records move
 from the timestamp table to the ``clk_core`` lane stage. The clocks are
 synchronous, so these crossings have one core period each and use no
-synchronizer. Credits, completion strobes and scores leave on ``clk_div2``
+synchronizer. The completion lanes' ready leaves a register in the top, which needs clock to
+output and the wire, about 150 ps, so it takes 400 ps and leaves the partition's
+ready logic 552 ps. At 476 ps the partition missed setup there by 29 ps in the
+first sign-off run. Credits, completion strobes and scores leave on ``clk_div2``
 registers and are captured by the top on ``clk_core``.
 
 Command side
@@ -502,15 +512,24 @@ domain releases through its own two-stage synchronizer.
 
 After the dividers start, each partition holds its divided-domain reset low for
 ``DIV_RESET_CYCLES`` core cycles, which is 8 ``clk_div4`` periods and 16
-``clk_div2`` periods. The count runs in the core domain and ends on a core edge
-where both divided clocks rise, the same edge in every partition. The
-controllers therefore see clock edges during their reset. ``ctl_rst_n`` comes
-from a ``clk_div2`` register that is cleared by the synchronized core reset and
-samples the divider's release one divided cycle ahead (``release_next``). It
-therefore rises exactly ``DIV_RESET_CYCLES`` core cycles after the divider
-starts, on the edge where both divided clocks rise, the same edge on which the
-partition's divided reset ends. In test mode it stays low. From a ``clk_core``
-register it had too little time against its 690 ps output budget.
+``clk_div2`` periods. The count runs in the core domain, and its register
+``release_next`` rises on the core edge before the release, where ``clk_div2``
+falls, and then holds. Two ``clk_div2`` registers sample it: one releases the
+divided reset tree and the other drives ``ctl_rst_n``. Both therefore rise
+exactly ``DIV_RESET_CYCLES`` core cycles after the divider starts, on the edge
+where both divided clocks rise, the same edge in every partition, and the
+controllers see clock edges during their reset. In test mode ``ctl_rst_n``
+stays low. From a ``clk_core`` register it had too little time against its
+690 ps output budget.
+
+Every value that a divided-domain register samples from the core domain holds
+still across the core edges on which the divided clocks rise. Zero-delay
+gate-level simulation then keeps the order of the RTL, where the divided clock
+flops use blocking assignments. Three crossings had moved on those edges and
+were changed after the first sign-off run: the divided reset (released one edge
+early in zero delay), the queues' write position, which the read side now takes
+from a copy that moves only where ``clk_div2`` does not rise (``div2_last``),
+and the completion lanes' taken flags (below).
 
 The top keeps its own start-up count from its first ``div_sync``. It ends
 ``DIV_RESET_CYCLES + 3`` core cycles (35) after that ``div_sync`` and sets
@@ -520,8 +539,11 @@ reaches a partition in reset.
 
 While ``test_mode`` is 1 the reset synchronizers and the divided reset pass the
 pin straight through, and the tester holds both reset pins high during shift,
-so a chain never clears itself. ``test_mode`` also clears the divided reset
-release and its count. After leaving shift the divided domains therefore stay
+so a chain never clears itself. The bypass is one ``AO22x1`` cell with its
+select inverter, kept by dont_touch, because a synthesized mux may carry the
+consensus term (pin or second stage), through which the raw reset reaches every
+clear in functional mode. ``test_mode`` also clears the divided reset release
+and its count. After leaving shift the divided domains therefore stay
 in reset until ``DIV_RESET_CYCLES`` core cycles after the dividers restart. The
 minimum reset lengths, 32 ``clk_core`` cycles for ``rst_core_n`` and 4
 ``clk_cfg`` cycles for ``rst_cfg_n``, are given with their reasons in the
@@ -886,9 +908,34 @@ faster than its divided path.
 
 The top's own sinks and the SRAM clock pins are delayed to the partitions'
 internal core latency, taken from the partition timing views, because only flat
-timing shows that skew. The clock script reports insertion and skew per domain
-and for every crossing pair after each clock tree. No clock tree has been built
-yet.
+timing shows that skew.
+
+As built in the first full pass, the partition's tree builder hangs the divider
+flops on a leaf of the core tree, so the divided clocks would start after the
+whole core tree (``clk_div2`` sinks at 476 to 605 ps at SS against 330 to
+416 ps for ``clk_core``). The divider flops therefore get a tap of their own on
+the ``clk_core`` pin's net, a BUFx12f half way to the divider, and the cells from
+the flops through the bypass muxes are SLVT. The divided trees then land beside
+the core tree. At the top the register files' clock pins leave the net while the
+tree is built and are hung on the nearest leaf afterwards, and the tree builder
+balances the partitions' clock pins against the top's registers by the
+``max_clock_tree_path`` of their views. The top trunk to the partition pins came
+out at 57 to 76 ps at SS, well under its budget. The first views were written
+without the extracted wires, because the layout tool's timer takes extracted
+parasitics only from a SPEF, and gave about 290 ps at SS where the routed
+partition has about 410 ps. The flat clock skew of that pass (162 ps) came from
+this. The views now write their extraction to a SPEF and read it back, and give
+402 to 454 ps at SS and 237 to 280 ps at FF.
+
+The timing model has no arc into a pin of a clock network, so the partition's
+forwarded clock pins get their arcs from two more models of the same session.
+One is written with the divided clocks removed, which times the pins as data
+from the divider flops. The other is written with no clocks and ``test_mode``
+at 1, which times them through the bypass muxes. ``scripts/view_clock_arcs.py``
+adds both to the view under ``when`` conditions on ``test_mode``, so the top
+measures its divided clocks through the partition (182 ps from the partition's
+``clk_core`` pin to ``ctl_clk_div2`` at SS in functional mode). Flat timing
+times the real paths.
 
 Port budgets
 ------------
@@ -957,7 +1004,7 @@ well. At the partition pin it gets 690 ps, the command budget plus
    * - ``top_cpl{k}_ready``
      - in
      - ``clk_core``
-     - input 476 ps
+     - input 400 ps
    * - ``top_cpl{k}_valid``, ``_tag``, ``_rec``
      - out
      - ``clk_core``
@@ -982,7 +1029,10 @@ to the north edge of ``u_chan0``, about 160 um across, 12 um of channel and 13
 um into the band, 185 um in all. On M4 that is about 66 ps unbuffered, and with
 one ``BUFx4`` repeater, clock to output and setup the top needs about 150 ps of
 its 476 ps. The estimate has not been made again for the 30 um band, where the
-wire is longer. Credits, completion strobes and scores leave on ``clk_div2``
+wire is longer. The completion lanes' ready leaves a register in the top, which needs clock to
+output and the wire, about 150 ps, so it takes 400 ps and leaves the partition's
+ready logic 552 ps. At 476 ps the partition missed setup there by 29 ps in the
+first sign-off run. Credits, completion strobes and scores leave on ``clk_div2``
 registers and are captured by the top on the next core edge, so they count
 against ``clk_core``, starting from the controller ports' 670 ps. These budgets
 stand in the partition's own sign-off settings, not in the locked limits.
@@ -1064,9 +1114,11 @@ During scan capture (``test_mode`` 1, ``scan_en`` 0) the divided domains run on
 ``clk_core`` through the bypass muxes, so every functional crossing between
 ``clk_core`` and a divided domain is clocked by two branches of one clock with
 the divider and mux delay between them. Neither ``func`` nor ``shift`` times
-these paths. We add a capture mode to the constraints (``test_mode`` 1,
-``scan_en`` 0, all clocks at 100 MHz) and check hold at SS and FF in it, at both
-levels and flat. This check is planned and has not run.
+these paths. Flat timing therefore has a capture mode (the shift constraints,
+with ``test_mode`` 1, ``scan_en`` 0 and all clocks at 100 MHz) and checks hold
+at SS and FF in it. The flat netlist holds every path of both levels, so no
+per-level run is made. On the second pass's layouts its worst hold is 4.3 ps at
+FF.
 
 Verification
 ------------
@@ -1130,30 +1182,40 @@ Known risks
 -----------
 
 - The steering loop at 952 ps under a thinned M7, with inputs from all four
-  partitions.
-- Horizontal capacity of the band and channel. At the 30 um band the top's
-  global route still overflows 3,472 gcell-edge tracks under the M7 straps,
-  WNS is -65 ps after global route, and three cuts exceed 60% by the cut count
-  (see Floorplan). M5 and M6 straps in the band are planned and not done.
-- Skew between the core and divided clocks, which costs hold buffers on every
-  crossing, and the hold of the same paths in scan capture.
+  partitions. The top's router leaves markers where the steering logic crowds
+  the M7 supply stacks over ``u_chan1`` (first full pass: 50 after the ECO).
+- Horizontal capacity of the band and channel: three cuts exceed 60% by the cut
+  count (see Floorplan).
 - Hold at FF into the SRAM pins. The SRAM has a typical view only, so its
   timing figures are estimates.
 - The top times the partitions' divided ports through the Liberty views with
-  multicycle paths. Only flat timing, which is planned, checks them without the
-  views.
+  multicycle paths, and the forwarded clocks through arcs added to the views.
+  Flat timing checks them without the views.
+- The queues' bank field (``head_bank``) still samples entries that the read
+  side's copy does not show yet. The value is unused while ``head_valid`` is
+  low, so only the hold of that crossing stands behind it.
+- ``divided_release`` stays unknown until ``rst_core_n`` asserts, because its
+  clock is stopped before the dividers start. Power-up therefore needs the core
+  reset, as the specification has it.
 
 Open misses
 -----------
 
-- The top's utilization is 39.1% over all of its rows against the 62% target
-  (floorplan check, run of 2026-12-22), 43.8% by the sizing script over band
-  and column. The band is sized by the wiring that crosses it, not by the
-  top's cells.
-- Three vertical cuts of the top exceed 60% of their derated horizontal tracks
-  by the cut count: 66.3%, 66.0% and 61.1% (run of 2026-12-22).
-- ``requests_per_cycle`` is 3.998 in the sign-off tool's workload run against
-  the goal of 4.0 (4.000 in a standalone run).
+Each stands in ``signoff/pending`` with its figure, from the runs of
+2026-12-23 (``runs/2026-12-23-first-full-pass.rst``).
+
+- The top's utilization is 39.0% of its rows against 62%; the band is sized by
+  the wiring that crosses it, not by the top's cells.
+- Three cuts of the top exceed 60% of their derated horizontal tracks: 64.7%,
+  64.7% and 67.4%.
+- ``requests_per_cycle`` is 3.984 in the sign-off tool's workload run.
+- The partition's gate-level runs, power and IR drop (zero-delay race above),
+  so the summed IR drop is not measured.
+- Slew at 13 pins of the partition's ``test_mode`` tree (326 ps against 320),
+  and the port buffers of ``rst_cfg_n`` at both levels and ``scan_in[3]`` at
+  the top.
+- The top's 41 routing markers in the sign-off checker.
+- Mutants: 19 of 30 in the partition, 21 of 30 at the top, against 26.
 
 Known weaknesses
 ----------------
@@ -1168,3 +1230,16 @@ Known weaknesses
 - A bank reads full for one extra ``clk_div2`` cycle when an issue and a
   completion to it meet at a count of 7, which can delay a command by one
   cycle.
+- In the netlists the scan outputs carry the chains' last flops, so in
+  functional use they are not 0 as the RTL ties them, and up to 25 of the 36
+  top scan outputs are unknown after reset in four-state simulation.
+- The partition keeps 32 status registers (``sts_q`` and ``sts_div2`` bits 16,
+  17, 24 and 25 of each channel) that the score does not read; synthesis drops
+  them, and the structure check lists the pins.
+- From a random start, registers whose clear net starts low or whose clock has
+  not run keep their state in simulation through the first reset, so the bench
+  runs one reset cycle unjudged before each test. Silicon clears them on the
+  level.
+- The top's final and ECO stages cannot extract the routed top while the
+  router's markers include shorts, so its setup at SS after the FF hold ECO rests
+  on the sign-off tool's extraction alone.

@@ -8,3 +8,21 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-22 place depth 5 rebuilt,hlb_chan,placement,e2a4b91,28.0,0,not run,not run,not run,12646,66359,98.5 x 179.3 um partition
 2026-12-22 place band 30,hlb_top,placement,e2a4b91,0.9,0,not run,not run,not run,81375,60889,457.9 x 229.0 um top
 2026-12-22 global route band 30,hlb_top,global route,e2a4b91,-64.6,-1560,not run,3472,not run,81375,60889,0.1% of the die over capacity
+2026-12-23 chan placement,hlb_chan,placement,707009e,32.2,0,not run,not run,not run,12692,66080,SS ideal clocks; pins out of the M5 supply columns
+2026-12-23 chan clock tree,hlb_chan,clock tree,707009e,-0.7,-0.7,5.8,not run,not run,13760,not read,divider tap; SS and FF
+2026-12-23 chan route,hlb_chan,detailed route,707009e,14.7,0,10.2,not read,0,not read,not read,global-route estimates
+2026-12-23 chan final,hlb_chan,final,707009e,21.7,0,15.0,not read,0,14329,82950,own extraction at SS and FF
+2026-12-23 chan sign-off,hlb_chan,sign-off,707009e,27.6,0,2.7,not read,0,14262,82950,full run; SIGNOFF FAIL on gatesim power ir electrical (listed)
+2026-12-23 top placement,hlb_top,placement,707009e,-211.5,-76542,not run,not run,not run,81291,59123,wire-length placement at density 0.6
+2026-12-23 top clock tree,hlb_top,clock tree,707009e,42.4,0,10.1,not run,not run,81536,not read,register files on the nearest leaf
+2026-12-23 top route,hlb_top,detailed route,707009e,-26.6,-270,10.0,not read,426,not read,not read,global-route estimates
+2026-12-23 top final,hlb_top,final,707009e,24.0,0,15.0,not read,86,82630,73567,own extraction with both corners loaded
+2026-12-23 top ECO at FF,hlb_top,ECO,c6958b6,not read,not read,15.0,not read,50,not read,73567,repair's own extraction at FF; sign-off slack group 45 of 45
+2026-12-23 second pass chan place,hlb_chan,placement,88eb854 with RTL 11b150a,44.5,0,not run,not run,not run,12841,not read,SS ideal clocks
+2026-12-23 second pass chan clock tree,hlb_chan,clock tree,88eb854,6.4,0,9.6,not run,not run,13912,not read,test controls repaired with case analysis lifted
+2026-12-23 second pass chan final,hlb_chan,final,88eb854,2.8,0,15.0,not read,0,14504,203129,extraction read back as SPEF; both corners loaded
+2026-12-23 second pass top place,hlb_top,placement,88eb854,-406.2,-150719,not run,not run,not run,81257,not read,partition clock pins at 30 ps slew before the tree
+2026-12-23 second pass top clock tree,hlb_top,clock tree,88eb854,-47.8,not read,10.1,not run,not run,81427,not read,views with extracted wires (402-454 ps insertion at SS)
+2026-12-23 second pass top route,hlb_top,detailed route,88eb854,0.4,not read,10.1,not read,119,not read,not read,global-route estimates after repair
+2026-12-23 second pass top final,hlb_top,final,88eb854,18.9,0,15.5,not read,86,82595,not read,repair's own extraction with both corners loaded
+2026-12-23 second pass top ECO,hlb_top,ECO,41cf721,not read,not read,15.5,not read,64,not read,398397,FF in func then shift; shift hold -4.0 to +15.5 ps

@@ -8,45 +8,62 @@ of eight 128x64 register files. Four identical hardened partitions (`hlb_chan`) 
 per bank group and drive the sixteen controller ports. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-![Placed top level: four partitions on the south edge, the SRAM column between u_chan1 and u_chan2, the band above](runs/hlb_top_placed.png)
+![Routed top level: four partitions on the south edge, the SRAM column between u_chan1 and u_chan2, the band above, M7 supply straps and the chip network's stripes](runs/hlb_top_routed.png)
 
-This is the trial netlist at full size: both levels are synthesized, floorplanned and placed.
-Nothing is routed and nothing is signed off yet.
+This is the second full pass: both levels are placed, clock-tree synthesized, routed, repaired on
+extracted wires and streamed to GDS, and both have been through the sign-off tool in full. Nothing
+is signed off yet: the misses are listed in `signoff/pending` and described in
+`runs/2026-12-23-second-pass.rst` (the first pass in `runs/2026-12-23-first-full-pass.rst`).
 
 ## Targets and results
 
-Figures are from the runs of 2026-12-22 recorded in `runs/` (table `runs/runs.csv`); the commit
-named is the one whose files made the figure.
+Figures are from the runs of 2026-12-23 recorded in `runs/` (table `runs/runs.csv`). The layouts
+were built from the flow of 88eb854 with the RTL of 11b150a; the top's ECO is from 41cf721.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clk_core 952 ps, setup at SS | met after routing | placed, ideal clocks: hlb_chan +28.0 ps, hlb_top +0.9 ps; top after global route -64.6 ps | placement and global route, e2a4b91 |
-| requests per core cycle | 4.0 | 3.998 in the sign-off tool's workload run, 4.000 standalone | bench, ee44bc3 |
-| partition size | about 67,000 placed instances | 66,359 at `BG_QUEUE_DEPTH` = 5 | placement, e2a4b91 |
-| top's own logic | about 30,000 instances | 41,915 synthesized cells | first synthesis, 9705058 |
-| starting utilization | 68% partition, 62% top | 68.4% partition, 39.1% top (open) | floorplan check, e2a4b91 |
-| outline | 2:1 | 457.920 x 228.960 um | floorplan check, e2a4b91 |
-| plain channels | at most 12 um | 6.912 um | floorplan check, e2a4b91 |
-| M7 reserved for the chip network | one third | 33.2% in 4 um stripes | floorplan check, e2a4b91 |
-| horizontal cuts | under 60% of derated tracks | 66.3%, 66.0%, 37.8%, 61.1%, 50.6% (open) | cut count, e2a4b91 |
-| global route overflow | none | 3,472 gcell-edge tracks, 0.1% of the die (open) | global route, e2a4b91 |
-| mutants caught | 26 of 30, 14 of 20 in control | top: 21 of 30 (open), 15 of 20 in control | mutants, 8a22b5b |
-| SLVT share | at most 32% of cells | 4.3% partition, 2.7% top (placed) | placement, e2a4b91 |
-| hold at SS and FF, insertion delay, skew, IR drop | see the plan | not run: no clock tree, routing or extraction yet | |
+| clk_core 952 ps, setup and hold at SS and FF, both modes | met | hlb_chan: 42 of 42 slack items pass (setup +12.8 ps, hold +2.1 ps); hlb_top: 45 of 45 through the partition's views (setup +8.0 ps, hold +14.9 ps); flat: every hold met in func, shift and scan capture, setup -6.4 ps at SS into rq1_cpl_rec[7] (open) | sign-off (both levels), flat timing |
+| requests per core cycle | 4.0 | 4.0 (1,621 cycles) | bench in the sign-off runs |
+| partition size | about 67,000 placed instances | 60,739 placed, 85,783 cells after the tree, repair and routing | floorplan check on the final DEF |
+| whole block | about 300,000 placed instances | 407,659 cells without fill and taps | SLVT script on the final DEFs |
+| starting utilization | 68% partition, 62% top | 69.5% partition, 39.0% top (open) | floorplan check |
+| outline | 2:1 | 457.920 x 228.960 um | floorplan check on the final DEF |
+| plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
+| M7 reserved for the chip network | one third | 33.2% in 4 um stripes, no wire of the top in them | floorplan check on the final DEF |
+| horizontal cuts | under 60% of derated tracks | 65.3%, 64.9%, 68.1% at three cuts (open) | cut count of the placed top |
+| routing, DRC, LVS | clean | hlb_chan clean; hlb_top DRC and LVS clean, 36 markers in the sign-off routing check at the partitions' pins (open) | sign-off (both levels) |
+| SLVT share | at most 32% of cells | 2.7% partition, 14.9% top, 4.9% block | SLVT script on the final DEFs |
+| insertion delay, skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | partition skew 18-22 ps; flat crossings pass; block-wide clk_core skew 154 ps and register-file insertion 684 ps at SS (open) | clock-tree report |
+| IR drop | 5% per level, 3% summed | hlb_chan 0.31% VDD, 0.27% VSS; hlb_top 1.17% VDD, 2.08% VSS against the level's 1.5% (open); summed 1.49% and 2.35% | sign-off (both levels), IR sum |
+| power | reported | 13.0 mW a partition, 162.5 mW the top with its partitions, at TT on the workload | sign-off (both levels) |
+| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.7% of branches | coverage script at ebc8f6c |
+| mutants caught | 26 of 30, 14 of 20 in control | hlb_chan 27 of 30; hlb_top 28 of 30 | sign-off mutants runs of the final bench |
+| equivalence of the last netlists | proved | both levels EQUIVALENT (exit 0) | equivalence target |
 
 ## What is closed and what is open
 
-Closed in this state: the specification, the review table, every RTL unit at full size, the
-reference model and top-level testbench (nine runs pass in the sign-off tool's bench check),
-the unit testbenches of the steering loop (depth 3) and the command side, the two protocol models,
-constraints for both modes at both levels, synthesis, floorplans, scan insertion and placement of
-both levels.
+Closed in this state: the specification, every RTL unit, the bench and unit benches, clock trees,
+routing, repair, GDS and timing views of both levels, full sign-off runs of both levels, flat
+timing in all three modes, the equivalence proofs, the gate-level runs (scan shift through all 36
+chains, divider phases after reset and after scan, four-state reset), coverage and the target
+scripts. The sign-off tool's gate-level, power and IR checks run on both levels and pass at the
+partition.
 
-Open, each listed in `signoff/pending` with its figure: the top's utilization, the horizontal cut
-count, the throughput goal at 3.998 and the mutants that the runs do not catch yet
-(`runs/2026-12-22-first-mutants.rst`). Also open and not yet measured: the remaining global-route
-overflow, detailed routing with the SRAM pins' access, and every check that needs a clock tree,
-routing or extraction. Known weaknesses are listed in the plan.
+Open, each listed in `signoff/pending` with its figure: the slew of the test-control trees at SS
+(both levels) and the top's `scan_in[3]` port buffer; the top's clock-pin slew at TT and the
+register files' insertion; the top's VSS drop in the SRAM column; the top's routing markers at the
+partitions' pins; the block-wide skew and one flat setup path at SS; the top's scan-output window
+for the partitions' divided chains; the top's utilization and cut count. Known weaknesses are
+listed in the plan.
+
+## RTL freeze
+
+The RTL was frozen at dbc7a2c and changed once since, for a reason from the sign-off runs: its
+gate-level check failed on every netlist in zero delay because three core-to-divided crossings
+moved on the edge where the divided clock rises (the divided reset, the queues' write position and
+the completion lanes' taken flags). They now hold still across those edges (commit 11b150a), and
+the check passes all nine runs on the synthesized partition. From here an RTL change needs a
+reason from a report, a review row or a failing test.
 
 ## Building and testing
 
@@ -57,10 +74,20 @@ which tool runs each step. `build/` is made on first use.
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -j2 ci
 
-It runs the unit testbenches and the floorplan check's bad inputs, the sign-off tool's source
-checks (lock, design, testbench, mutants) on both levels, the flow through placement at both
-levels, the sign-off tool's early check on each placed level, the floorplan and scan check and the
-top's cut count. Other targets: `make synth`, `make place`, `make count`, `make sizes` (floorplan
-sizes from the committed counts), `make model` (the Murphi models, outside CI).
+Two jobs let the source checks run beside the layout stages. It runs the unit testbenches and the check scripts' bad inputs, the RTL coverage, the sign-off
+tool's source checks (lock, design, testbench, mutants) on both levels, the flow at full size
+through detailed routing, the final repair and GDS at both levels, the sign-off tool's early
+check on each placed level, the floorplan, scan and cut checks, the sign-off tool's routing and
+slack checks on both routed levels, the equivalence proofs and the gate-level runs. A router
+violation or a negative slack that `signoff/pending` does not list fails it.
+
+`make signoff` runs the full sign-off of the partition and then of the top (one at a time), the
+equivalence proofs, flat timing with the clock-pair table (`runs/clock_pairs.csv`), the clock-tree
+report, the gate-level runs and the target scripts. Other targets: `make synth`, `make place`,
+`make route`, `make gds`, `make images`, `make count`, `make sizes` (floorplan sizes from the
+committed counts), `make coverage`, `make model` (the Murphi models, outside CI).
+
+Where a check of our own stands in for what the sign-off tool does not measure, it is named in the
+table above. The sign-off tool itself is not wrapped or re-checked.
