@@ -15,3 +15,7 @@ proc routed_repair {} {
 
 # The router may restart for up to 20 minutes where violations remain.
 set detailed_route_options {-droute_time_limit 1200}
+
+# The partition's abstract keeps its real shapes within 2 um of the edges and closes the rest of each
+# layer in use, so that the top can enter the pins.
+set abstract_options {-edge_detail 2}
