@@ -20,25 +20,27 @@ all: place
 # LAYOUT STAGES
 # Each stage's inputs; a stage redoes only when one of them changes content.
 FLOW_COMMON = flow/scan.tcl flow/tracks.tcl flow/place_repair.tcl flow/port_buffers.tcl
+# The top's stages read the partition's abstract and timing views.
+CHAN_VIEWS_hlb_top = build/hlb_chan/hlb_chan.lef $(foreach corner,slow typical fast,build/hlb_chan/hlb_chan_$(corner).lib)
 STAGE_INPUTS_hlb_chan/2_floorplan = build/hlb_chan/synth.v $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
   $(addprefix flow/hlb_chan/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
 STAGE_INPUTS_hlb_chan/3_place = build/hlb_chan/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
   $(addprefix flow/hlb_chan/,setup.tcl place.tcl scan_settings.tcl)
 STAGE_INPUTS_hlb_chan/views = build/hlb_chan/6_final.odb constraints/hlb_chan_func.sdc flow/hlb_chan/views.tcl \
-  flow/extraction.tcl scripts/view_clock_arcs.py
-STAGE_INPUTS_hlb_top/2_floorplan = build/hlb_top/synth.v build/hlb_chan/views.done $(FLOW_COMMON) constraints/hlb_top_func.sdc \
+  flow/extraction.tcl scripts/view_clock_arcs.py tools/layout_settings.tcl
+STAGE_INPUTS_hlb_top/2_floorplan = build/hlb_top/synth.v $(CHAN_VIEWS_hlb_top) $(FLOW_COMMON) constraints/hlb_top_func.sdc \
   $(addprefix flow/hlb_top/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
-STAGE_INPUTS_hlb_top/3_place = build/hlb_top/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_top_func.sdc \
+STAGE_INPUTS_hlb_top/3_place = build/hlb_top/2_floorplan.odb $(CHAN_VIEWS_hlb_top) $(FLOW_COMMON) constraints/hlb_top_func.sdc \
   $(addprefix flow/hlb_top/,setup.tcl place.tcl scan_settings.tcl)
 
 ROUTE_COMMON = flow/corners.tcl flow/extraction.tcl flow/port_buffers.tcl flow/tree_report.tcl flow/tree_repair.tcl tools/layout_settings.tcl
-$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/4_cts = build/$(level)/3_place.odb $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
+$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/4_cts = build/$(level)/3_place.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
   constraints/$(level)_func.sdc flow/$(level)/cts.tcl))
-$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/5_route = build/$(level)/4_cts.odb $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
+$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/5_route = build/$(level)/4_cts.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
   constraints/$(level)_func.sdc flow/route_stage.tcl flow/$(level)/route.tcl flow/$(level)/layers.tcl))
-$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/6_final = build/$(level)/5_route.odb $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
+$(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/6_final = build/$(level)/5_route.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
   constraints/$(level)_func.sdc flow/final_stage.tcl flow/$(level)/final.tcl flow/$(level)/layers.tcl))
-STAGE_INPUTS_hlb_top/7_eco = build/hlb_top/6_final.odb $(ROUTE_COMMON) flow/hlb_top/libraries.tcl \
+STAGE_INPUTS_hlb_top/7_eco = build/hlb_top/6_final.odb $(CHAN_VIEWS_hlb_top) $(ROUTE_COMMON) flow/hlb_top/libraries.tcl \
   constraints/hlb_top_func.sdc constraints/hlb_top_shift.sdc flow/eco_stage.tcl flow/hlb_top/eco.tcl flow/hlb_top/layers.tcl
 build/hlb_top/7_eco.inputs: build/hlb_top/6_final.odb
 $(foreach level,$(LEVELS),$(eval build/$(level)/4_cts.inputs: build/$(level)/3_place.odb))

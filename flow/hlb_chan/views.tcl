@@ -43,8 +43,12 @@ write_timing_model -library_name divided $view_dir/hlb_chan_${corner}_divided.li
 set_case_analysis 1 [get_ports test_mode]
 delete_clock [all_clocks]
 write_timing_model -library_name bypass $view_dir/hlb_chan_${corner}_bypass.lib
-# The abstract keeps the real shapes within 2 um of the edges, so that the top can enter the pins,
-# and closes the rest of each layer in use.
+# ABSTRACT
+# The settings may keep the real shapes near the edges, so that the top can enter the pins.
+set abstract_options {}
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
 if {$corner == "slow"} {
-  write_abstract_lef -edge_detail 2 build/hlb_chan/hlb_chan.lef
+  write_abstract_lef {*}$abstract_options build/hlb_chan/hlb_chan.lef
 }
