@@ -6,6 +6,9 @@ a repair on extracted wires and GDS, and the sign-off tool ran in full on the pa
 layouts of this record were built from commit 707009e (flow) with the RTL of dbc7a2c; the top's
 hold ECO and its figures are from 985aea1 and later, as named below.
 
+The commits that this record names were not kept in the project's history, so these layouts can no
+longer be rebuilt from it. The second pass (its own record) replaced them.
+
 Clock trees
 -----------
 

@@ -7,6 +7,11 @@ hold still across their own edges (RTL 11b150a), and the bench gained the checks
 surviving mutants. The layouts of this record come from the flow of 88eb854 (partition) and
 41cf721 (top ECO); the sign-off runs read them as named below.
 
+The commits that this record names were not kept in the project's history. Their content is in
+commits 35b196d (RTL) to 060412a, and a rebuild of 060412a on 2026-12-23 gave the same routed
+slack at both levels (partition +12.8 / +2.1 ps, top +8.0 / +14.9 ps) and the same 36 routing
+markers at the top.
+
 Partition views
 ---------------
 

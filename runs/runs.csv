@@ -26,3 +26,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-23 second pass top route,hlb_top,detailed route,88eb854,0.4,not read,10.1,not read,119,not read,not read,global-route estimates after repair
 2026-12-23 second pass top final,hlb_top,final,88eb854,18.9,0,15.5,not read,86,82595,not read,repair's own extraction with both corners loaded
 2026-12-23 second pass top ECO,hlb_top,ECO,41cf721,not read,not read,15.5,not read,64,not read,398397,FF in func then shift; shift hold -4.0 to +15.5 ps
+2026-12-23 clean rebuild,hlb_chan,routed (sign-off routing and slack),060412a,12.8,0,2.1,not read,0,not read,not read,.ci/run on a clean checkout in 32 min; same slack as the second pass
+2026-12-23 clean rebuild,hlb_top,routed (sign-off routing and slack),060412a,8.0,0,14.9,not read,36 markers,not read,not read,.ci/run on a clean checkout in 32 min; same slack and markers as the second pass

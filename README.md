@@ -18,7 +18,8 @@ is signed off yet: the misses are listed in `signoff/pending` and described in
 ## Targets and results
 
 Figures are from the runs of 2026-12-23 recorded in `runs/` (table `runs/runs.csv`). The layouts
-were built from the flow of 88eb854 with the RTL of 11b150a; the top's ECO is from 41cf721.
+are those of commit 060412a (RTL frozen at 35b196d). A clean checkout of that commit rebuilt them
+through `.ci/run` in 32 minutes and reproduced the routed slack of both levels to the picosecond.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +37,7 @@ were built from the flow of 88eb854 with the RTL of 11b150a; the top's ECO is fr
 | insertion delay, skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | partition skew 18-22 ps; flat crossings pass; block-wide clk_core skew 154 ps and register-file insertion 684 ps at SS (open) | clock-tree report |
 | IR drop | 5% per level, 3% summed | hlb_chan 0.31% VDD, 0.27% VSS; hlb_top 1.17% VDD, 2.08% VSS against the level's 1.5% (open); summed 1.49% and 2.35% | sign-off (both levels), IR sum |
 | power | reported | 13.0 mW a partition, 162.5 mW the top with its partitions, at TT on the workload | sign-off (both levels) |
-| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.7% of branches | coverage script at ebc8f6c |
+| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.7% of branches | coverage script, CI run of 060412a |
 | mutants caught | 26 of 30, 14 of 20 in control | hlb_chan 27 of 30; hlb_top 28 of 30 | sign-off mutants runs of the final bench |
 | equivalence of the last netlists | proved | both levels EQUIVALENT (exit 0) | equivalence target |
 
@@ -58,12 +59,12 @@ listed in the plan.
 
 ## RTL freeze
 
-The RTL was frozen at dbc7a2c and changed once since, for a reason from the sign-off runs: its
-gate-level check failed on every netlist in zero delay because three core-to-divided crossings
-moved on the edge where the divided clock rises (the divided reset, the queues' write position and
-the completion lanes' taken flags). They now hold still across those edges (commit 11b150a), and
-the check passes all nine runs on the synthesized partition. From here an RTL change needs a
-reason from a report, a review row or a failing test.
+The RTL is frozen at commit 35b196d. The first full pass ran on an earlier RTL, which changed once
+for a reason from the sign-off runs: its gate-level check failed on every netlist in zero delay
+because three core-to-divided crossings moved on the edge where the divided clock rises (the
+divided reset, the queues' write position and the completion lanes' taken flags). They now hold
+still across those edges, and the check passes all nine runs on the synthesized partition. From
+here an RTL change needs a reason from a report, a review row or a failing test.
 
 ## Building and testing
 
