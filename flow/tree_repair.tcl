@@ -13,7 +13,9 @@ repair_design -slew_margin 15 -cap_margin 10
 # TEST CONTROL TREES
 # Repair leaves nets that case analysis holds constant alone, but test_mode and scan_en switch on
 # the tester and keep the slew limits. Their trees are repaired with the case analysis lifted.
+# The estimate must be made again after lifting it, since constant nets get no wires in an estimate.
 unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10
 read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
