@@ -2,6 +2,14 @@
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# PORT BUFFERS HELD
+# The unbuffering pass, and the setup repairs of later stages, take out the buffers that the stitch
+# put on bare inputs, such as the scan inputs. They are held from here on.
+set port_buffers [get_cells -quiet *_port_buffer]
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 detailed_placement
 check_placement
