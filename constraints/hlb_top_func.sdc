@@ -123,13 +123,16 @@ set_output_delay {*}$cfg_clock -min 0 $ring_outputs
 # holds the scan inputs and does not read the outputs in this mode, so they get 100 ps outside.
 # The top's chains are scan_out[0:2] on clk_core and [3] on clk_cfg. Partition q's chains follow
 # from bit 4 + 8q in its own order: three on clk_core, three on clk_div2, one on clk_div4, one on clk_cfg.
+# The divided chains end on registers inside the partition, and the top has no divided register to
+# take a mean arrival from. They count from the partition's forwarded clock at its output pin
+# instead, which is the same divided clock as it leaves the block, as for the controller ports.
 set_case_analysis 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -max 100 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set scan_clocks {clk_core clk_core clk_core clk_cfg}
 for {set q 0} {$q < 4} {incr q} {
-  lappend scan_clocks clk_core clk_core clk_core clk_div2 clk_div2 clk_div2 clk_div4 clk_cfg
+  lappend scan_clocks clk_core clk_core clk_core ctl${q}_clk_div2 ctl${q}_clk_div2 ctl${q}_clk_div2 ctl${q}_clk_div4 clk_cfg
 }
 set scan_references [dict create]
 foreach clock_name [lsort -unique $scan_clocks] {
