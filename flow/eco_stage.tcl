@@ -40,6 +40,41 @@ if {[catch {extract_for_timing eco_before} message]} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# SHIFT HOLD BEFORE THE SCAN MUXES
+# The reset flops take scan data through a mux in front of D. Repair buffers a hold miss at D, which
+# also delays the functional path through the mux: on the second pass it put over a thousand buffers
+# there and took setup at SS to -35 ps. Scan shift's misses at these flops are delayed on the mux's
+# scan input instead, aiming 8 ps past the margin because the new wires are not yet extracted, and
+# repair sees only what is left.
+if {$mode eq "shift"} {
+  set hold_margin 15
+  set target [expr {$hold_margin + 8}]
+  set step_delay 12
+  set delay_cell BUFx2_ASAP7_75t_R
+  set inserted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 \
+                        -endpoint_path_count 1] {
+      set endpoint [get_property $path_end endpoint]
+      if {[get_property $endpoint is_port]} continue
+      set flop [get_full_name [get_property $endpoint instance]]
+      set mux [get_cells -quiet "${flop}_scan_mux"]
+      if {![llength $mux] || ![string match */D [get_full_name $endpoint]]} continue
+      set count [expr {int(ceil(($target - [get_property $path_end slack]) / $step_delay))}]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins ${flop}_scan_mux/B1] \
+          -buffer_name scan_hold -net_name scan_hold_net
+        incr added
+      }
+    }
+    incr inserted $added
+    if {!$added} break
+  }
+  puts "eco: $inserted delay buffers ahead of the scan muxes"
+}
+
 if {[info procs routed_repair] != ""} {
   if {[catch routed_repair message]} {
     puts "eco: routed repair stopped: $message"
