@@ -20,8 +20,10 @@ all: place
 # LAYOUT STAGES
 # Each stage's inputs; a stage redoes only when one of them changes content.
 FLOW_COMMON = flow/scan.tcl flow/tracks.tcl flow/place_repair.tcl flow/port_buffers.tcl
-# The top's stages read the partition's abstract and timing views.
-CHAN_VIEWS_hlb_top = build/hlb_chan/hlb_chan.lef $(foreach corner,slow typical fast,build/hlb_chan/hlb_chan_$(corner).lib)
+# The top's stages read the partition's abstract and timing views and the register file's view.
+REGISTER_FILE_LIB = build/hlb_top/fakeregfile_128x64.lib
+CHAN_VIEWS_hlb_top = build/hlb_chan/hlb_chan.lef $(foreach corner,slow typical fast,build/hlb_chan/hlb_chan_$(corner).lib) \
+  $(REGISTER_FILE_LIB)
 STAGE_INPUTS_hlb_chan/2_floorplan = build/hlb_chan/synth.v $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
   $(addprefix flow/hlb_chan/,setup.tcl sizes.tcl floorplan.tcl pdn.tcl scan_settings.tcl)
 STAGE_INPUTS_hlb_chan/3_place = build/hlb_chan/2_floorplan.odb $(FLOW_COMMON) constraints/hlb_chan_func.sdc \
@@ -50,7 +52,17 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/6_final.inputs: build/$(level)/5
 build/hlb_chan/2_floorplan.inputs: build/hlb_chan/synth.v
 build/hlb_chan/3_place.inputs: build/hlb_chan/2_floorplan.odb
 build/hlb_chan/views.inputs: build/hlb_chan/6_final.odb
-build/hlb_top/2_floorplan.inputs: build/hlb_top/synth.v build/hlb_chan/views.done
+build/hlb_top/2_floorplan.inputs: build/hlb_top/synth.v build/hlb_chan/views.done $(REGISTER_FILE_LIB)
+
+# REGISTER FILE VIEW
+# The kit's view does not mark the register file as a macro, so the constraints' clock-arrival
+# helper took its clock pins for register sinks in layout, unlike sign-off, and set the top's port
+# delays from them. The layout reads a copy that carries the flag.
+$(REGISTER_FILE_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+	@mkdir -p $(@D)
+	sed '/^cell(fakeregfile_128x64) {/a\    is_macro_cell : true;' $< > $@.new
+	@test $$(grep -c 'is_macro_cell : true' $@.new) -eq 1 || { echo "no single cell group in $<"; exit 1; }
+	mv $@.new $@
 build/hlb_top/3_place.inputs: build/hlb_top/2_floorplan.odb
 
 place: build/hlb_chan/3_place.odb build/hlb_top/3_place.odb

@@ -10,7 +10,7 @@ foreach vt {RVT SLVT LVT} {
     read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
   }
 }
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+read_liberty build/hlb_top/fakeregfile_128x64.lib
 read_liberty build/hlb_chan/hlb_chan_slow.lib
 
 # NETLIST OR SAVED STAGE
