@@ -17,5 +17,6 @@ proc routed_repair {} {
 set detailed_route_options {-droute_time_limit 1200}
 
 # The partition's abstract keeps its real shapes within 2 um of the edges and closes the rest of each
-# layer in use, so that the top can enter the pins.
-set abstract_options {-edge_detail 2}
+# layer in use, so that the top can enter the pins. The shapes are written without bloat: merged, they
+# covered the pins, and the top's router reached them only by vias that broke spacing to the partition.
+set abstract_options {-bloat_factor 0 -edge_detail 2}
