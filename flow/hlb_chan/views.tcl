@@ -50,5 +50,91 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
 if {$corner == "slow"} {
-  write_abstract_lef {*}$abstract_options build/hlb_chan/hlb_chan.lef
+  set abstract build/hlb_chan/hlb_chan.lef
+  write_abstract_lef {*}$abstract_options $abstract
+
+  # PIN METAL
+  # The abstract lists the partition's own wire at each signal pin as an obstruction over the pin, and
+  # the top's router then enters the pin only by a via from above. A shape that touches a signal pin on
+  # its layer can only be of the pin's net, so each one moves from the obstructions into that pin.
+  set source [open $abstract]
+  set lines [split [read -nonewline $source] "\n"]
+  close $source
+
+  set bin 1.0
+  set pin ""
+  set layer ""
+  set in_obstructions 0
+  set pin_shapes [dict create]
+  set port_end [dict create]
+  set obstructions {}
+  set index 0
+  foreach line $lines {
+    set words [string map {";" ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1] }
+      OBS { set in_obstructions 1 }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        set rect [lrange $words 1 4]
+        if {$in_obstructions} {
+          lappend obstructions [list $index $layer $rect]
+        } elseif {$pin ni {"" VDD VSS}} {
+          lassign $rect x0 y0 x1 y1
+          for {set b [expr {int(floor($x0 / $bin))}]} {$b <= int(floor($x1 / $bin))} {incr b} {
+            dict lappend pin_shapes $layer,$b [list $pin $rect]
+          }
+        }
+      }
+      END {
+        if {$pin ne "" && [llength $words] == 1} {
+          dict set port_end $pin $index
+        } elseif {$pin ne "" && [lindex $words 1] eq $pin} {
+          set pin ""
+        } elseif {$in_obstructions && [llength $words] == 1} {
+          set in_obstructions 0
+        }
+      }
+    }
+    incr index
+  }
+
+  set moved [dict create]
+  set added [dict create]
+  foreach obstruction $obstructions {
+    lassign $obstruction index layer rect
+    lassign $rect x0 y0 x1 y1
+    set owner ""
+    for {set b [expr {int(floor($x0 / $bin))}]} {$b <= int(floor($x1 / $bin)) && $owner eq ""} {incr b} {
+      if {![dict exists $pin_shapes $layer,$b]} {
+        continue
+      }
+      foreach entry [dict get $pin_shapes $layer,$b] {
+        lassign $entry name pin_rect
+        lassign $pin_rect px0 py0 px1 py1
+        if {$x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+          set owner $name
+          break
+        }
+      }
+    }
+    if {$owner ne ""} {
+      dict set moved $index 1
+      dict lappend added [dict get $port_end $owner] "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+    }
+  }
+  puts "abstract: [dict size $moved] obstruction shapes moved into signal pins"
+
+  set target [open $abstract w]
+  set index 0
+  foreach line $lines {
+    if {[dict exists $added $index]} {
+      puts $target [join [dict get $added $index] "\n"]
+    }
+    if {![dict exists $moved $index]} {
+      puts $target $line
+    }
+    incr index
+  }
+  close $target
 }

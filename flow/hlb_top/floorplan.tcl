@@ -105,6 +105,18 @@ for {set x [expr {$m7_origin + 7.6 - 12.0}]} {$x < $top_width} {set x [expr {$x 
   }
 }
 
+# PARTITION BLOCKAGES
+# The top crosses the partitions on M7 and enters their pins on M5 only. Within 2 um of their edges
+# the abstract shows the real shapes, and wires or vias that the router puts into the gaps there on
+# the other layers break spacing to the partitions' own metal.
+foreach q {0 1 2 3} {
+  set box [[$block findInst u_chan$q] getBBox]
+  foreach name {M2 M3 M4 M6} {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $name] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # PINS
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] { get_full_name $port }]
