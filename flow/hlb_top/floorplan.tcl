@@ -105,6 +105,11 @@ for {set x [expr {$m7_origin + 7.6 - 12.0}]} {$x < $top_width} {set x [expr {$x 
   }
 }
 
+# The SRAM column's logic strip takes a second supply pair in its free M7, east of the regular one.
+set strip_west [expr {$west_x + $sram_width + $sram_keepout}]
+set strip_pair [expr {$m7_origin + ceil(($strip_west - $m7_origin) / 12.0) * 12.0}]
+set strip_straps [list [expr {$strip_pair + 5.0}] [expr {$strip_pair + 7.0}]]
+
 # PARTITION BLOCKAGES
 # The top crosses the partitions on M7 and enters their pins on M5 only. Within 2 um of their edges
 # the abstract shows the real shapes, and wires or vias that the router puts into the gaps there on
@@ -143,14 +148,16 @@ for {set q 0} {$q < 4} {incr q} {
 }
 # The M7 supply pairs reach the north and south edges with their via stacks from M2; pins beside
 # them cannot be entered without breaking spacing (as in the partition), so those columns get none.
-set pin_exclusions {}
+set straps $strip_straps
 for {set x [expr {$m7_origin - 12.0}]} {$x < $top_width} {set x [expr {$x + 12.0}]} {
-  foreach strap [list $x [expr {$x + 2.544}]] {
-    set x0 [expr {max(0.0, $strap - 0.3)}]
-    set x1 [expr {min($top_width, $strap + 0.844)}]
-    if {$x1 > $x0} {
-      lappend pin_exclusions -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
-    }
+  lappend straps $x [expr {$x + 2.544}]
+}
+set pin_exclusions {}
+foreach strap $straps {
+  set x0 [expr {max(0.0, $strap - 0.3)}]
+  set x1 [expr {min($top_width, $strap + 0.844)}]
+  if {$x1 > $x0} {
+    lappend pin_exclusions -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
   }
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 1.0 {*}$pin_exclusions

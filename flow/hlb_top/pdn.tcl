@@ -11,6 +11,14 @@ define_pdn_grid -name top_grid -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 2.0 -pitch 12.0 -offset $m7_origin
+
+# COLUMN STRIP
+# The SRAMs' straps stop at their outlines, so the pair at the west side of the logic strip between
+# them would be its only feed, 8 um from its east end along the 18 nm rails. A second pair in the
+# strip's free M7 feeds that end.
+lassign $strip_straps strip_power strip_ground
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch 12.0 -offset $strip_power -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -pitch 12.0 -offset $strip_ground -number_of_straps 1 -nets VSS
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch {0.34 0.08}
 
