@@ -16,7 +16,8 @@ proc routed_repair {} {
 # The router may restart for up to 20 minutes where violations remain.
 set detailed_route_options {-droute_time_limit 1200}
 
-# The partition's abstract keeps its real shapes within 2 um of the edges and closes the rest of each
-# layer in use, so that the top can enter the pins. The shapes are written without bloat: merged, they
-# covered the pins, and the top's router reached them only by vias that broke spacing to the partition.
-set abstract_options {-bloat_factor 0 -edge_detail 2}
+# The partition's abstract keeps its real shapes, unbloated, within 0.5 um of the edges, beyond the
+# reach of any spacing rule, and closes the rest of each layer in use. Bloated shapes merged over the
+# pins, so that the top's router could reach them only by vias that broke spacing to the partition,
+# and 2 um of detail made the sign-off routing check of the top some 16 times slower.
+set abstract_options {-bloat_factor 0 -edge_detail 0.5}
