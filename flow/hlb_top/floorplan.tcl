@@ -111,9 +111,9 @@ set strip_pair [expr {$m7_origin + ceil(($strip_west - $m7_origin) / 12.0) * 12.
 set strip_straps [list [expr {$strip_pair + 5.0}] [expr {$strip_pair + 7.0}]]
 
 # PARTITION BLOCKAGES
-# The top crosses the partitions on M7 and enters their pins on M5 only. Within 2 um of their edges
-# the abstract shows the real shapes, and wires or vias that the router puts into the gaps there on
-# the other layers break spacing to the partitions' own metal.
+# The top crosses the partitions on M7 and enters their pins on M5 only. Near their edges the
+# abstract shows the real shapes, and wires or vias that the router puts into the gaps there on the
+# other layers break spacing to the partitions' own metal.
 foreach q {0 1 2 3} {
   set box [[$block findInst u_chan$q] getBBox]
   foreach name {M2 M3 M4 M6} {
