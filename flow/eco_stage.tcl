@@ -48,6 +48,10 @@ if {[catch {extract_for_timing eco_before} message]} {
 # scan input instead, aiming 8 ps past the margin because the new wires are not yet extracted, and
 # repair sees only what is left.
 if {$mode eq "shift"} {
+  source flow/net_edits.tcl
+  remove_fillers
+  set connections [net_connections]
+  global_route -start_incremental
   set hold_margin 15
   set target [expr {$hold_margin + 8}]
   set step_delay 12
@@ -73,6 +77,11 @@ if {$mode eq "shift"} {
     if {!$added} break
   }
   puts "eco: $inserted delay buffers ahead of the scan muxes"
+  detailed_placement
+  unroute_changed_nets $connections
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(RESULTS_DIR)/eco_scan_hold_drc.rpt -verbose 1 {*}$detailed_route_options
+  filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 }
 
 if {[info procs routed_repair] != ""} {
