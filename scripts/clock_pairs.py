@@ -24,8 +24,8 @@ EXPECTED = {
         ("clk_div2", "clk_div2", BOTH),
         ("clk_div4", "clk_div2", BOTH),
         ("clk_div2", "clk_div4", BOTH),  # the divided reset's release register clears clk_div4 registers
-        ("clk_div4", "clk_div4", BOTH),
         ("clk_div2", "ctl[0-3]_clk_div2", BOTH),
+        ("clk_div4", "ctl[0-3]_clk_div4", BOTH),  # the clk_div4 scan chain's output, timed in func
         ("ctl[0-3]_clk_div2", "clk_div2", BOTH),
         ("ctl[0-3]_clk_div4", "clk_div4", BOTH),
         ("clk_cfg", "clk_cfg", BOTH),
