@@ -54,16 +54,21 @@ build/%/6_final.odb: build/%/6_final.inputs
 	  || { tail -20 build/$*/final.log; exit 1; }
 
 # The top's hold ECO at FF, one session a mode: functional, then scan shift, whose chain hops the
-# functional constraints do not time. Sign-off read setup and hold met at SS after it.
+# functional constraints do not time; then a setup session at SS, since the hold delays can take a
+# path past the period at SS.
 build/hlb_top/7_eco.odb: build/hlb_top/7_eco.inputs
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/hlb_top FROM_DB=build/hlb_top/6_final.odb ECO_CORNER=fast \
 	  ECO_MODE=func ECO_OUT=build/hlb_top/7_eco_func.odb \
 	  $(LAYOUT) -threads $(LAYOUT_THREADS) -exit flow/hlb_top/eco.tcl > build/hlb_top/eco_fast.log 2>&1 \
 	  || { tail -20 build/hlb_top/eco_fast.log; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/hlb_top FROM_DB=build/hlb_top/7_eco_func.odb ECO_CORNER=fast \
-	  ECO_MODE=shift ECO_OUT=$@ \
+	  ECO_MODE=shift ECO_OUT=build/hlb_top/7_eco_shift.odb \
 	  $(LAYOUT) -threads $(LAYOUT_THREADS) -exit flow/hlb_top/eco.tcl > build/hlb_top/eco_fast_shift.log 2>&1 \
 	  || { tail -20 build/hlb_top/eco_fast_shift.log; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/hlb_top FROM_DB=build/hlb_top/7_eco_shift.odb ECO_CORNER=slow \
+	  ECO_MODE=func ECO_OUT=$@ \
+	  $(LAYOUT) -threads $(LAYOUT_THREADS) -exit flow/hlb_top/eco.tcl > build/hlb_top/eco_slow.log 2>&1 \
+	  || { tail -20 build/hlb_top/eco_slow.log; exit 1; }
 
 # One corner a session, as the views need
 build/hlb_chan/views.done: build/hlb_chan/views.inputs
