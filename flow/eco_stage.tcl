@@ -84,7 +84,23 @@ if {$mode eq "shift"} {
   filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 }
 
-if {[info procs routed_repair] != ""} {
+# SETUP AT SS
+# The hold sessions at FF cannot see setup at SS, and their delays at D can take a path into the
+# flops past the period. A last session at SS resizes the cells of such paths, which moves no
+# cell and adds none, and routes the changed nets again. Its margin covers the 8 ps by which
+# sign-off read the worst path below this session's own extraction.
+if {$corner eq "slow"} {
+  source flow/net_edits.tcl
+  remove_fillers
+  set connections [net_connections]
+  global_route -start_incremental
+  repair_timing -setup -sequence "sizeup,swap" -setup_margin 15 -max_passes 100
+  detailed_placement
+  unroute_changed_nets $connections
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(RESULTS_DIR)/eco_setup_drc.rpt -verbose 1 {*}$detailed_route_options
+  filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+} elseif {[info procs routed_repair] != ""} {
   if {[catch routed_repair message]} {
     puts "eco: routed repair stopped: $message"
   }

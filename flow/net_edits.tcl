@@ -1,5 +1,5 @@
 # EDITS ON A ROUTED LAYOUT
-# A net whose pins change, or whose cells move, keeps its old wire, which then shorts to the new
+# A net whose pins change, or whose cells move or are resized, keeps its old wire, which then shorts to the new
 # connection or misses the moved pin. Before an edit the connections are noted, and after it every
 # net that differs loses its wire, so that the router takes it again.
 proc net_connections {} {
@@ -11,7 +11,7 @@ proc net_connections {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
