@@ -1240,6 +1240,12 @@ Known weaknesses
   not run keep their state in simulation through the first reset, so the bench
   runs one reset cycle unjudged before each test. Silicon clears them on the
   level.
-- The top's final and ECO stages cannot extract the routed top while the
-  router's markers include shorts, so its setup at SS after the FF hold ECO rests
-  on the sign-off tool's extraction alone.
+- The layout's own extraction of the top read the worst setup path 8 ps better
+  than the sign-off tool's, so the top's last ECO session repairs setup at SS with
+  a 15 ps margin.
+- Flat timing takes the reference of the top's ``clk_core`` ports at a partition
+  register deep in the tree, and so reads the requester inputs about 20 ps short
+  at SS where the top alone passes them.
+- The kit's register-file view carries no macro flag, and the layout reads a
+  run-time copy that adds it, so that the constraints' clock-arrival helper
+  leaves the register files out of the port references, as the sign-off tool does.

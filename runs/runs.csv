@@ -28,3 +28,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-23 second pass top ECO,hlb_top,ECO,41cf721,not read,not read,15.5,not read,64,not read,398397,FF in func then shift; shift hold -4.0 to +15.5 ps
 2026-12-23 clean rebuild,hlb_chan,routed (sign-off routing and slack),060412a,12.8,0,2.1,not read,0,not read,not read,.ci/run on a clean checkout in 32 min; same slack as the second pass
 2026-12-23 clean rebuild,hlb_top,routed (sign-off routing and slack),060412a,8.0,0,14.9,not read,36 markers,not read,not read,.ci/run on a clean checkout in 32 min; same slack and markers as the second pass
+2026-12-23 closure pass partition,hlb_chan,sign-off (full),9c5fd2a,16.3,0,2.7,not read,0,14437,83943,SIGNOFF PASS; test-control trees repaired on routed wires
+2026-12-23 closure pass top,hlb_top,sign-off (routing and slack),9c5fd2a,15.1,0,14.7,not read,0,not read,408480,after the SS setup session of the ECO; routing clean at the partitions' pins

@@ -10,52 +10,52 @@ ports and registers are in `doc/interface.rst`.
 
 ![Routed top level: four partitions on the south edge, the SRAM column between u_chan1 and u_chan2, the band above, M7 supply straps and the chip network's stripes](runs/hlb_top_routed.png)
 
-This is the second full pass: both levels are placed, clock-tree synthesized, routed, repaired on
-extracted wires and streamed to GDS, and both have been through the sign-off tool in full. Nothing
-is signed off yet: the misses are listed in `signoff/pending` and described in
-`runs/2026-12-23-second-pass.rst` (the first pass in `runs/2026-12-23-first-full-pass.rst`).
+This is the closure pass: both levels are placed, clock-tree synthesized, routed, repaired on
+extracted wires and streamed to GDS. The partition has been through the sign-off tool in full on
+this layout, and the top through the items that the pass changed. The misses that remain are
+listed in `signoff/pending`, and the pass is described in `runs/2026-12-23-closure-pass.rst` (the
+earlier passes in `runs/2026-12-23-second-pass.rst` and `runs/2026-12-23-first-full-pass.rst`).
 
 ## Targets and results
 
 Figures are from the runs of 2026-12-23 recorded in `runs/` (table `runs/runs.csv`). The layouts
-are those of commit 060412a (RTL frozen at 35b196d). A clean checkout of that commit rebuilt them
-through `.ci/run` in 32 minutes and reproduced the routed slack of both levels to the picosecond.
+are those of commit 9c5fd2a (RTL frozen at 35b196d). The top's figures that this pass did not
+judge again (DRC, LVS, power, gate-level runs, mutants, levels) are from the second pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core 952 ps, setup and hold at SS and FF, both modes | met | hlb_chan: 42 of 42 slack items pass (setup +12.8 ps, hold +2.1 ps); hlb_top: 45 of 45 through the partition's views (setup +8.0 ps, hold +14.9 ps); flat: every hold met in func, shift and scan capture, setup -6.4 ps at SS into rq1_cpl_rec[7] (open) | sign-off (both levels), flat timing |
+| clk_core 952 ps, setup and hold at SS and FF, both modes | met | hlb_chan: 42 of 42 slack items pass (setup +16.3 ps, hold +2.7 ps); hlb_top: 45 of 45 through the partition's views (setup +15.1 ps, hold +14.7 ps); flat: every hold met in func, shift and scan capture, setup -21.3 ps at SS from the input rq2_cpl_ready (open) | sign-off (both levels), flat timing on the own extraction |
 | requests per core cycle | 4.0 | 4.0 (1,621 cycles) | bench in the sign-off runs |
-| partition size | about 67,000 placed instances | 60,739 placed, 85,783 cells after the tree, repair and routing | floorplan check on the final DEF |
-| whole block | about 300,000 placed instances | 407,659 cells without fill and taps | SLVT script on the final DEFs |
+| partition size | about 67,000 placed instances | 60,739 placed, 86,270 cells after the tree, repair and routing | floorplan check on the final DEF |
+| whole block | about 300,000 placed instances | 403,824 cells without fill and taps | SLVT script on the final DEFs |
 | starting utilization | 68% partition, 62% top | 69.5% partition, 39.0% top (open) | floorplan check |
 | outline | 2:1 | 457.920 x 228.960 um | floorplan check on the final DEF |
 | plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
 | M7 reserved for the chip network | one third | 33.2% in 4 um stripes, no wire of the top in them | floorplan check on the final DEF |
-| horizontal cuts | under 60% of derated tracks | 65.3%, 64.9%, 68.1% at three cuts (open) | cut count of the placed top |
-| routing, DRC, LVS | clean | hlb_chan clean; hlb_top DRC and LVS clean, 36 markers in the sign-off routing check at the partitions' pins (open) | sign-off (both levels) |
-| SLVT share | at most 32% of cells | 2.7% partition, 14.9% top, 4.9% block | SLVT script on the final DEFs |
-| insertion delay, skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | partition skew 18-22 ps; flat crossings pass; block-wide clk_core skew 154 ps and register-file insertion 684 ps at SS (open) | clock-tree report |
-| IR drop | 5% per level, 3% summed | hlb_chan 0.31% VDD, 0.27% VSS; hlb_top 1.17% VDD, 2.08% VSS against the level's 1.5% (open); summed 1.49% and 2.35% | sign-off (both levels), IR sum |
-| power | reported | 13.0 mW a partition, 162.5 mW the top with its partitions, at TT on the workload | sign-off (both levels) |
+| horizontal cuts | under 60% of derated tracks | 64.4%, 65.3%, 68.7% at three cuts (open) | cut count of the placed top |
+| routing, DRC, LVS | clean | hlb_chan clean; hlb_top routing clean (closure pass), DRC and LVS clean on the second pass's layout | sign-off (both levels) |
+| SLVT share | at most 32% of cells | 3.1% partition, 13.0% top, 4.8% block | SLVT script on the final DEFs |
+| insertion delay, skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | partition skew 16-30 ps; top clk_core insertion 510.7 ps at SS; block-wide clk_core skew 89.7 ps at SS, 61.6 ps at FF; partition crossing clk_core to clk_div4 -120.9 ps at SS (open) | clock-tree report on the own extraction |
+| IR drop | 5% per level, 3% summed | hlb_chan 0.27% VDD, 0.29% VSS; hlb_top 1.17% VDD, 1.36% VSS on the top's grid of this pass (branch layout 7ac4b3d); summed from the second pass 1.49% and 2.35% | sign-off (both levels), IR sum |
+| power | reported | 12.97 mW a partition; 162.5 mW the top with its partitions (second pass), at TT on the workload | sign-off (both levels) |
 | coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.7% of branches | coverage script, CI run of 060412a |
-| mutants caught | 26 of 30, 14 of 20 in control | hlb_chan 27 of 30; hlb_top 28 of 30 | sign-off mutants runs of the final bench |
+| mutants caught | 26 of 30, 14 of 20 in control | hlb_chan 27 of 30, control 16 of 20; hlb_top 28 of 30 | sign-off mutants runs of the final bench |
 | equivalence of the last netlists | proved | both levels EQUIVALENT (exit 0) | equivalence target |
 
 ## What is closed and what is open
 
 Closed in this state: the specification, every RTL unit, the bench and unit benches, clock trees,
-routing, repair, GDS and timing views of both levels, full sign-off runs of both levels, flat
-timing in all three modes, the equivalence proofs, the gate-level runs (scan shift through all 36
-chains, divider phases after reset and after scan, four-state reset), coverage and the target
-scripts. The sign-off tool's gate-level, power and IR checks run on both levels and pass at the
-partition.
+routing, repair, GDS and timing views of both levels, flat timing in all three modes, the
+equivalence proofs, the gate-level runs (scan shift through all 36 chains, divider phases after
+reset and after scan, four-state reset), coverage and the target scripts. The partition's full
+sign-off run on this layout says SIGNOFF PASS. At the top, this pass cleared the routing markers at
+the partitions' pins, the VSS drop in the SRAM column, the clock-pin slew, the scan-output window,
+the test-control slew and the `scan_in[3]` port buffer, each judged by the sign-off tool's item.
 
-Open, each listed in `signoff/pending` with its figure: the slew of the test-control trees at SS
-(both levels) and the top's `scan_in[3]` port buffer; the top's clock-pin slew at TT and the
-register files' insertion; the top's VSS drop in the SRAM column; the top's routing markers at the
-partitions' pins; the block-wide skew and one flat setup path at SS; the top's scan-output window
-for the partitions' divided chains; the top's utilization and cut count. Known weaknesses are
-listed in the plan.
+Open, each listed in `signoff/pending` with its figure: the top's full sign-off run on this layout
+(its levels item), one flat setup path at SS, the partition's clk_core to clk_div4 crossing skew in
+the own clock-tree report, and the top's utilization and cut count. Known weaknesses are listed in
+the plan.
 
 ## RTL freeze
 
