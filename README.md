@@ -20,7 +20,8 @@ earlier passes in `runs/2026-12-23-second-pass.rst` and `runs/2026-12-23-first-f
 
 Figures are from the runs of 2026-12-23 recorded in `runs/` (table `runs/runs.csv`). The layouts
 are those of commit 9c5fd2a (RTL frozen at 35b196d). The top's figures that this pass did not
-judge again (DRC, LVS, power, gate-level runs, mutants, levels) are from the second pass.
+judge again (DRC, LVS, power, gate-level runs, mutants, levels) are from the second pass. A clean
+checkout of ef9ee1f ran `.ci/run` in 45 minutes and passed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ judge again (DRC, LVS, power, gate-level runs, mutants, levels) are from the sec
 | insertion delay, skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | partition skew 16-30 ps; top clk_core insertion 510.7 ps at SS; block-wide clk_core skew 89.7 ps at SS, 61.6 ps at FF; partition crossing clk_core to clk_div4 -120.9 ps at SS (open) | clock-tree report on the own extraction |
 | IR drop | 5% per level, 3% summed | hlb_chan 0.27% VDD, 0.29% VSS; hlb_top 1.17% VDD, 1.36% VSS on the top's grid of this pass (branch layout 7ac4b3d); summed from the second pass 1.49% and 2.35% | sign-off (both levels), IR sum |
 | power | reported | 12.97 mW a partition; 162.5 mW the top with its partitions (second pass), at TT on the workload | sign-off (both levels) |
-| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.7% of branches | coverage script, CI run of 060412a |
+| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.7% of branches | coverage script, CI run of ef9ee1f |
 | mutants caught | 26 of 30, 14 of 20 in control | hlb_chan 27 of 30, control 16 of 20; hlb_top 28 of 30 | sign-off mutants runs of the final bench |
 | equivalence of the last netlists | proved | both levels EQUIVALENT (exit 0) | equivalence target |
 
