@@ -81,3 +81,9 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# GOALS
+# Outline at the starting utilization of 68%, from the frozen RTL's cell area with its scan flops
+[[goal]]
+figure = "die_area_um2"
+max = 17700

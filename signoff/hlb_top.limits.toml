@@ -95,3 +95,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 4.0
+
+# Outline at the starting utilization of 62% at the top and 68% in the four partitions, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 100000
