@@ -155,7 +155,7 @@ placed-checks: place
 	    --placed-def build/$$level/3_place.def $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	done; \
 	$(PYTHON) scripts/cut_count.py --def build/hlb_top/3_place.def --sizes flow/hlb_top/sizes.tcl \
-	  --lef build/hlb_chan/hlb_chan.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --pending signoff/pending || status=1; \
+	  --lef build/hlb_chan/hlb_chan.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef || status=1; \
 	$(PYTHON) scripts/slvt_share.py --chan-def build/hlb_chan/3_place.def --top-def build/hlb_top/3_place.def \
 	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	exit $$status

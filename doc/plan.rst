@@ -790,8 +790,10 @@ need not cross where its ends straddle.
    * - ``u_chan2`` | ``u_chan3``
      - 50.6%
 
-At the 19 um band the cuts stood at 91% to 123%. At the 30 um band three cuts
-still exceed 60% by this count. This is open.
+At the 19 um band the cuts stood at 91% to 123%. The count was the plan's
+estimate of the bound before any global route. Since the first global route,
+the router's overflow and the detailed router's violations judge the band, so the
+count is kept for information only and its 60% bound is no longer a target.
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -833,6 +835,129 @@ still exceed 60% by this count. This is open.
      - not measured
      - 58.4%
      - 39.1% over 18,900 um2, against 62%: not met
+
+Horizontal demand at 62%
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline goal of 100,000 um2 and 2:1 leave the top 444.096 x 222.048 um
+with partitions of 95.040 x 185.760 um (68%, 17,654 um2). The band and the
+channel above the row then share 28.85 um of height. With the channel at 12 um
+and 8 rows of buffers in the south strip, the band is 16.85 um and the top's rows
+are used to 63.6%. We count the horizontal demand at each cut from the port list
+and from the placed nets, and set it against the tracks that each option gives.
+
+Each partition faces the top with four request lanes of 87 shared data bits and
+one valid bit of its own, two completion lanes of 76 bits (valid, ready, tag and
+record), four credit, done and score groups of 12 bits, ``top_div_sync``, the
+ring hop and six clock, reset and test nets. The request data is one bus for all
+four partitions.
+
+.. list-table:: Horizontal demand at each cut from the port list
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - ``u_chan0`` | ``u_chan1``
+     - ``u_chan1`` | column
+     - column | ``u_chan2``
+     - ``u_chan2`` | ``u_chan3``
+   * - request data and valid bits
+     - 352
+     - 356
+     - 356
+     - 352
+   * - completion lanes
+     - 152
+     - 304
+     - 304
+     - 152
+   * - credits, done and scores
+     - 48
+     - 96
+     - 96
+     - 48
+   * - ring, ``div_sync``, clocks, resets and test (scan chains not counted)
+     - 25
+     - 53
+     - 28
+     - 25
+   * - total
+     - 577
+     - 809
+     - 784
+     - 577
+
+The placed nets that cross each cut are about twice that, because the band's
+own logic (steering, window table, requester skids) spans the cuts. The cut count
+of the placed top finds 1,378, 1,396, 1,469 and 990 nets at the four cuts of the
+30 um band, and 1,329, 1,249, 1,448 and 1,109 at the 16.85 um band.
+
+The horizontal layers give these tracks per micron of height, with the global
+router's reserve (half of M2, a fifth of M4 and M6). The band's M2 is mostly
+taken by the cells' pins, and the M2 to M7 via stacks of the supply straps close
+part of M4 and M6 at every strap.
+
+.. list-table:: Horizontal tracks per micron of height
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Area
+     - M2
+     - M4
+     - M6
+     - total
+   * - band or plain channel
+     - 13.0
+     - 16.7
+     - 12.5
+     - 42.2
+   * - corridor on M6 over a partition's north strip
+     - 0
+     - 0
+     - 12.5
+     - 12.5
+
+At the 30 um band, band and channel give 42.24 um x 42.2 = 1,783 tracks and
+the top routes clean. At 62% they give 28.85 um x 42.2 = 1,217 tracks, 68% of
+that, for the same demand. A corridor of 21.6 um over each partition adds 270
+tracks on M6. The attempts below were judged at global route.
+
+.. list-table:: Attempts at 62% (runs of 2026-12-23, floorplan attempts record)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Attempt
+     - Placement WNS at SS
+     - Global-route overflow
+     - Result
+   * - 16.85 um band, 21.6 um corridor, strip of 8 rows
+     - -756 ps
+     - not run
+     - the top's logic spread into the strip and column
+   * - the strip's rows kept for the controller ports' buffers
+     - -399 ps
+     - not run
+     - window rewriter spread along the band
+   * - timing-driven placement
+     - +24.4 ps
+     - 24,237, 5.3% of the die over 100%
+     - -218.7 ps after global route
+   * - a 55% screen over the steering logic
+     - not legalized
+     - not run
+     - the detailed placer takes a partial blockage as full
+   * - no channel, 28.85 um band over the corridor (43%)
+     - +13.4 ps
+     - 43,760, 8.2% of the die over 100%
+     - the corridor overflows over ``u_chan2``
+
+With the band's supply via stacks taken out as a diagnostic, the 62% attempt's
+overflow halves (12,502) and the rest stands in the channel and at the
+corridor's south edge near the centre. The next attempts are therefore a band
+grid that leaves M4 and M6 free (M5 straps joined to the M7 straps by M6 straps
+at the band's edges), and demand cut at its source, where only the fields that a
+partition uses cross the band. Until one routes and closes, the top keeps the 30
+um band, and its utilization (39.0%) and outline (104,845 um2) stay open.
 
 Pins and facing
 ~~~~~~~~~~~~~~~

@@ -30,3 +30,9 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-23 clean rebuild,hlb_top,routed (sign-off routing and slack),060412a,8.0,0,14.9,not read,36 markers,not read,not read,.ci/run on a clean checkout in 32 min; same slack and markers as the second pass
 2026-12-23 closure pass partition,hlb_chan,sign-off (full),9c5fd2a,16.3,0,2.7,not read,0,14437,83943,SIGNOFF PASS; test-control trees repaired on routed wires
 2026-12-23 closure pass top,hlb_top,sign-off (routing and slack),9c5fd2a,15.1,0,14.7,not read,0,not read,408480,after the SS setup session of the ECO; routing clean at the partitions' pins
+2026-12-23 floorplan 62 attempt 1,hlb_top,placement,bc92759 with the attempt's floorplan,-756.1,not read,not run,not run,not run,98611,not read,62% outline with a 21.6 um M6 corridor; logic spread into the strip
+2026-12-23 floorplan 62 attempt 2,hlb_top,placement,bc92759 with the attempt's floorplan,-398.7,-177524,not run,not run,not run,98611,not read,strip rows fenced for the port buffers
+2026-12-23 floorplan 62 attempt 3,hlb_top,global route,bc92759 with the attempt's floorplan,-218.7,-52052,not run,24237,not run,98611,60350,timing-driven placement (+24.4 ps placed); 5.3% of the die over 100%
+2026-12-23 floorplan 62 attempt 3a,hlb_top,global route,bc92759 with the attempt's floorplan,-305.9,-108295,not run,12502,not run,98611,60350,diagnostic: band supply via stacks deleted
+2026-12-23 floorplan 62 attempt 4,hlb_top,placement,bc92759 with the attempt's floorplan,not read,not read,not run,not run,not run,98611,not read,55% screen over the band centre; not legalized (DPL-0038)
+2026-12-23 floorplan corridor attempt 5,hlb_top,global route,bc92759 with the attempt's floorplan,-293.7,-24574,not run,43760,not run,98611,not read,no channel and a 28.85 um band (43.4%); corridor overflows

@@ -83,7 +83,6 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--sizes", required=True, help="the top's sizes.tcl")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro (partition, SRAM)")
-    parser.add_argument("--pending", help="list of open items; rows hlb_top_cut_NAME keep that cut open")
     args = parser.parse_args()
     sizes = {}
     with open(args.sizes) as text:
@@ -151,28 +150,14 @@ def main():
     if not spans:
         sys.exit("no signal nets with placed ends")
 
-    open_cuts = set()
-    if args.pending:
-        with open(args.pending) as text:
-            for line in text:
-                words = line.split()
-                if words and words[0].startswith("hlb_top_cut_"):
-                    open_cuts.add(words[0][len("hlb_top_cut_"):])
-    failed = False
     print(f"supply {supply:.0f} derated horizontal tracks over {open_height:.2f} um "
           f"(M2, M4, M6 at {', '.join(f'{1 - r:.0%}' for _, r in HORIZONTAL.values())})")
     for name, cut in cuts.items():
         demand = sum(1 for low, high in spans if low < cut < high)
         share = demand / (column_supply if name == "column centre" else supply)
         key = re.sub(r"\W+", "_", name)
-        verdict = "pass" if share < LIMIT else "FAIL"
-        if key in open_cuts:
-            verdict = "FAIL (listed as open but passes)" if share < LIMIT else "OPEN"
-            failed |= share < LIMIT
-        else:
-            failed |= share >= LIMIT
-        print(f"{verdict} cut {key} at x {cut:.1f} um: {demand} nets, {share:.1%} of the tracks")
-    sys.exit(1 if failed else 0)
+        print(f"FIGURE cut {key} at x {cut:.1f} um: {demand} nets, {share:.1%} of the tracks "
+              f"(the plan's first estimate put the bound at {LIMIT:.0%})")
 
 
 if __name__ == "__main__":

@@ -165,4 +165,15 @@ for change in no_ir no_vss error garbled no_figure figure_off extra_rail not_jso
   expect ir_$change 1 "inputs" "" ir_sum.py $(ir chan_$change top)
 done
 
+# CUT COUNT
+# Figures only, but a layout it cannot read must stop it.
+python3 "$root/scripts/cut_count.py" --def "$scratch/chan.def" --sizes "$root/flow/hlb_top/sizes.tcl" \
+  --lef "$lef" > "$scratch/cut_no_nets.out" 2>&1
+if [ $? -eq 0 ]; then
+  echo "TARGET CASE FAIL cut_no_nets: exit 0 on a layout without nets"
+  status=1
+else
+  echo "TARGET CASE PASS cut_no_nets: $(tail -1 "$scratch/cut_no_nets.out")"
+fi
+
 exit $status
