@@ -84,3 +84,57 @@ build/hlb_chan/views.done: build/hlb_chan/views.inputs
 
 # The timing, equivalence and gate-level rules
 include tools/flat.mk tools/eqcheck.mk tools/gatesim.mk
+
+# CELLS BY STAGE
+# Every saved stage of both levels is listed by the layout tool, one session a database, and
+# scripts/stage_cells.py counts what each stage added, removed and resized, by purpose.
+STAGE_CELLS_DIR = build/stage_cells
+STAGES_hlb_chan = 2_floorplan 3_place 4_cts 5_groute 5_route 6_final
+STAGES_hlb_top = 2_floorplan 3_place 4_cts 5_groute 5_route 6_final 7_eco_func 7_eco_shift 7_eco
+STAGE_DUMPS = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(STAGE_CELLS_DIR)/$(level)/$(stage).tsv))
+build/hlb_chan/5_groute.odb: build/hlb_chan/5_route.odb
+build/hlb_top/5_groute.odb: build/hlb_top/5_route.odb
+build/hlb_top/7_eco_func.odb build/hlb_top/7_eco_shift.odb: build/hlb_top/7_eco.odb
+
+$(STAGE_CELLS_DIR)/%.tsv: build/%.odb scripts/stage_cells.tcl
+	@mkdir -p $(@D)
+	STAGE_DB=$< STAGE_OUT=$@ $(LAYOUT) -threads 1 -exit scripts/stage_cells.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -5 $(@:.tsv=.log); exit 1; }
+
+stage-cells: $(STAGE_DUMPS) scripts/stage_cells.py
+	$(PYTHON) scripts/stage_cells.py --csv runs/stage_cells.csv \
+	  --source "make stage-cells: build/LEVEL/STAGE.odb of both levels, listed by scripts/stage_cells.tcl" \
+	  $(foreach level,$(LEVELS),--level $(level)=build/$(level)/synth.v \
+	    $(foreach stage,$(STAGES_$(level)),$(stage)=$(STAGE_CELLS_DIR)/$(level)/$(stage).tsv))
+
+stage-cells-bad:
+	LAYOUT=$(LAYOUT) bash tests/stage_cells/run.sh
+
+# EXTRACTION AGAINST SIGN-OFF
+# Each level's routed netlist from a sign-off run, timed on that run's parasitics and on the layout's
+# own extraction in one session a mode and corner. EXTRACTION_SIGNOFF_LEVEL names the sign-off
+# folder, by default that of the routed checks.
+EXTRACTION_DIR = build/extraction
+EXTRACTION_SIGNOFF_hlb_chan ?= build/signoff-routed-hlb_chan
+EXTRACTION_SIGNOFF_hlb_top ?= build/signoff-routed-hlb_top
+EXTRACTION_OWN_hlb_chan = build/hlb_chan/final.spef
+EXTRACTION_OWN_hlb_top = build/hlb_top/eco.spef
+EXTRACTION_SESSIONS = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
+
+define extraction_session
+$(EXTRACTION_DIR)/$(1)-$(2)-$(3).csv: scripts/extraction_slacks.tcl scripts/timing_setup.tcl $(EXTRACTION_OWN_$(1)) \
+  $(EXTRACTION_SIGNOFF_$(1))/layout/final.v $(EXTRACTION_SIGNOFF_$(1))/parasitics/$(if $(filter slow,$(3)),SS,FF).spef
+	@mkdir -p $(EXTRACTION_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(EXTRACTION_DIR)/out \
+	  $(if $(filter hlb_chan,$(1)),CHAN_NETLIST,TOP_NETLIST)=$(EXTRACTION_SIGNOFF_$(1))/layout/final.v \
+	  $(if $(filter hlb_chan,$(1)),CHAN_SPEF,TOP_SPEF)=$(EXTRACTION_SIGNOFF_$(1))/parasitics/$(if $(filter slow,$(3)),SS,FF).spef \
+	  CHAN_VIEW=build/hlb_chan/hlb_chan_$(3).lib OWN_SPEF=$(EXTRACTION_OWN_$(1)) SLACKS_OUT=$$@ \
+	  $(LAYOUT) -threads $(LAYOUT_THREADS) -exit scripts/extraction_slacks.tcl > $$(@:.csv=.log) 2>&1 \
+	  || { tail -5 $$(@:.csv=.log); exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call extraction_session,$(level),$(mode),$(corner))))))
+
+extraction-compare: $(foreach session,$(EXTRACTION_SESSIONS),$(EXTRACTION_DIR)/$(session).csv) scripts/extraction_compare.py
+	$(PYTHON) scripts/extraction_compare.py $(foreach session,$(EXTRACTION_SESSIONS),$(session)=$(EXTRACTION_DIR)/$(session).csv)
+
+.PHONY: stage-cells stage-cells-bad extraction-compare
