@@ -208,6 +208,7 @@ unit-benches:
 	bash tests/targets/run.sh
 	bash tests/gds/run.sh
 	$(MAKE) --no-print-directory flat-bad
+	$(MAKE) --no-print-directory stage-cells-bad
 
 model:
 	bash model/murphi/run.sh
