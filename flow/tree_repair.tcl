@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/tree_report.tcl
 
+# SCAN ORDER
+source flow/scan.tcl
+scan_restitch
+estimate_parasitics -placement
+
 # REPAIR
 # Slew and load are repaired with a margin, since extraction at sign-off reads more than the estimate.
 repair_design -slew_margin 15 -cap_margin 10
