@@ -4,11 +4,13 @@ set_opt_config -area_per_period 10
 # The tree builder keeps its skew within 40 ps, below the 60 ps target, for what routing adds.
 set clock_tree_options {-max_skew 40}
 
-# Repair on extracted wires, routing and extracting again after each round. Hold keeps 15 ps,
-# since the stages time functional mode only and shift mode reads port inputs up to 10 ps tighter.
-proc routed_repair {} {
+# Repair on extracted wires, routing and extracting again after each round. Hold keeps 15 ps: 5 for
+# what this extraction reads above sign-off's near the hold limit, and 10 because the final stage
+# times functional mode only, where shift mode reads the port inputs up to 10 ps tighter. The ECO
+# sessions time each mode and pass 5.
+proc routed_repair {{hold_margin 15}} {
   set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-  repair_routed_timing -rounds 4 -hold_margin 15 -extract_args "-ext_model_file $rules" \
+  repair_routed_timing -rounds 4 -hold_margin $hold_margin -extract_args "-ext_model_file $rules" \
     -design_args "-slew_margin 15 -cap_margin 10" \
     -route_args "-output_drc $::env(RESULTS_DIR)/final_drc.rpt"
 }
