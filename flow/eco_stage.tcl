@@ -34,6 +34,9 @@ set_dont_use {*DFFHQx4_* *DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* *ICGx2* *ICGx3* *IC
 
 # REPAIR ON THE ROUTED LAYOUT
 # As in the final stage, a layout with shorts goes on unrepaired, so that its misses reach sign-off.
+# Hold keeps 5 ps, for what this extraction reads above sign-off's near the hold limit. The final
+# stage's 10 ps for shift mode are not needed here, since each mode has a session of its own.
+set hold_margin 5
 if {[catch {extract_for_timing eco_before} message]} {
   puts "eco: extraction stopped: $message"
 } else {
@@ -52,7 +55,6 @@ if {$mode eq "shift"} {
   remove_fillers
   set connections [net_connections]
   global_route -start_incremental
-  set hold_margin 15
   set target [expr {$hold_margin + 8}]
   set step_delay 12
   set delay_cell BUFx2_ASAP7_75t_R
@@ -87,25 +89,26 @@ if {$mode eq "shift"} {
 # SETUP AT SS
 # The hold sessions at FF cannot see setup at SS, and their delays at D can take a path into the
 # flops past the period. A last session at SS resizes the cells of such paths, which moves no
-# cell and adds none, and routes the changed nets again. Its margin covers the 8 ps by which
-# sign-off read the worst path below this session's own extraction.
+# cell and adds none, and routes the changed nets again. Its 10 ps cover what this extraction reads
+# above sign-off's near the setup limit, with some left for the changed nets, which are extracted
+# again only after the session.
 if {$corner eq "slow"} {
   source flow/net_edits.tcl
   remove_fillers
   set connections [net_connections]
   global_route -start_incremental
-  repair_timing -setup -sequence "sizeup,swap" -setup_margin 15 -max_passes 100
+  repair_timing -setup -sequence "sizeup,swap" -setup_margin 10 -max_passes 100
   detailed_placement
   unroute_changed_nets $connections
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(RESULTS_DIR)/eco_setup_drc.rpt -verbose 1 {*}$detailed_route_options
   filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 } elseif {[info procs routed_repair] != ""} {
-  if {[catch routed_repair message]} {
+  if {[catch {routed_repair $hold_margin} message]} {
     puts "eco: routed repair stopped: $message"
   }
 } else {
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental

@@ -15,7 +15,8 @@ if {[info procs routed_repair] != ""} {
   extract_for_timing routed
   repair_design
   repair_timing -setup -max_passes 100
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  # Hold keeps 15 ps, as the layout tool's routed repair does.
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental

@@ -12,6 +12,7 @@ report_worst_slack -min
 # Slew and load are repaired with a margin, since extraction at sign-off reads more than the estimate.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -max_passes 100
+# Hold keeps the tree stage's 10 ps; the global-route estimate has not been measured against sign-off.
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 global_route -start_incremental

@@ -26,6 +26,8 @@ read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 detailed_placement
 repair_timing -setup -max_passes 200
+# Hold keeps 10 ps, about what the placement estimate reads above sign-off near the hold limit at
+# FF. The routed repair takes what is left.
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement
