@@ -89,15 +89,14 @@ if {$mode eq "shift"} {
 # SETUP AT SS
 # The hold sessions at FF cannot see setup at SS, and their delays at D can take a path into the
 # flops past the period. A last session at SS resizes the cells of such paths, which moves no
-# cell and adds none, and routes the changed nets again. Its 10 ps cover what this extraction reads
-# above sign-off's near the setup limit, with some left for the changed nets, which are extracted
-# again only after the session.
+# cell and adds none, and routes the changed nets again. Its 15 ps cover what this extraction reads
+# above sign-off's near the setup limit, up to 14 ps on the steering loop's r3_request registers.
 if {$corner eq "slow"} {
   source flow/net_edits.tcl
   remove_fillers
   set connections [net_connections]
   global_route -start_incremental
-  repair_timing -setup -sequence "sizeup,swap" -setup_margin 10 -max_passes 100
+  repair_timing -setup -sequence "sizeup,swap" -setup_margin 15 -max_passes 100
   detailed_placement
   unroute_changed_nets $connections
   global_route -end_incremental -allow_congestion
