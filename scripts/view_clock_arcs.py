@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--divided", required=True)
     parser.add_argument("--bypass", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pins", nargs="+", default=list(PINS))
     args = parser.parse_args()
 
     with open(args.registers) as source:
@@ -88,7 +89,7 @@ def main():
             views[kind] = source.read()
 
     new_templates = {}
-    for pin in PINS:
+    for pin in args.pins:
         span = find_group(text, "pin", pin)
         if span is None:
             fail(f"the registers' view has no pin {pin}")
@@ -120,7 +121,7 @@ def main():
 
     with open(args.out, "w") as target:
         target.write(text)
-    print(f"view_clock_arcs: {args.out}: {len(PINS)} pins, {len(new_templates)} templates added")
+    print(f"view_clock_arcs: {args.out}: {len(args.pins)} pins, {len(new_templates)} templates added")
 
 
 if __name__ == "__main__":
