@@ -4,7 +4,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 include flow/hlb_chan/config.mk flow/hlb_top/config.mk
-include tools/tools.mk
+include tools/tools.mk tools/handoff.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 RTL_FILES_hlb_chan := $(call design_files,hlb_chan)
@@ -182,7 +182,7 @@ signoff-runs: gds
 	done; exit $$status
 
 signoff:
-	@status=0; for step in signoff-runs equivalence flat-timing clock-trees gate-sim targets; do \
+	@status=0; for step in signoff-runs equivalence flat-timing clock-trees gate-sim handoff targets; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status
 
