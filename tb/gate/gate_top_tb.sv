@@ -74,6 +74,7 @@ module gate_top_tb;
   // +fault=div_phase hands u_chan2 the top's div_sync one core cycle late, and
   // +fault=scan_enable holds SE low at one flop in the middle of a chain of u_chan1
   logic div_sync_late = 1'b0;
+  logic div4_skew = 1'b0;
 
   always @(posedge clk_core) div_sync_late <= div_sync;
 
@@ -83,12 +84,62 @@ module gate_top_tb;
       if (fault == "div_phase") begin
         force harness.dut.u_chan2.top_div_sync = div_sync_late;
         $display("fault: u_chan2 takes div_sync one core cycle late");
+      end else if (fault == "div4_skew") begin
+        div4_skew = 1'b1;
+        $display("fault: ctl1_clk_div4 seen 10 ps late");
       end else if (fault == "scan_enable") begin
         force harness.dut.u_chan1.`FAULT_SE_hlb_chan = 1'b0;
         $display("fault: SE held low at u_chan1.%s", `FAULT_SE_NAME_hlb_chan);
       end else begin
         $fatal(1, "unknown fault %s", fault);
       end
+    end
+  end
+
+  // EDGE TIMES
+  // Each rising edge of a divided clock, at the divider flops, the partition pins and the ports, is
+  // stamped and counted, so that a window can check it against the clk_core edge it should follow.
+  logic [11:0] all_div2;
+  logic [11:0] all_div4;
+  time         core_rise;
+  time         div2_rise [12];
+  time         div4_rise [12];
+  int          div2_rises [12];
+  int          div4_rises [12];
+  int          div2_edges;
+  int          div4_edges;
+
+  // +fault=div4_skew shows the edge check ctl1_clk_div4 10 ps after it rises, which the mid-cycle
+  // samples cannot tell from an edge on time
+  logic [3:0] ctl_div4_seen;
+  logic       ctl1_div4_late;
+
+  always @(ctl_clk_div4[1]) ctl1_div4_late <= #10 ctl_clk_div4[1];
+
+  assign ctl_div4_seen = div4_skew ? {ctl_clk_div4[3:2], ctl1_div4_late, ctl_clk_div4[0]} : ctl_clk_div4;
+  assign all_div2 = {flop_div2, chan_div2, ctl_clk_div2};
+  assign all_div4 = {flop_div4, chan_div4, ctl_div4_seen};
+
+  always @(posedge clk_core) core_rise = $time;
+
+  for (genvar i = 0; i < 12; i++) begin : g_edges
+    always @(posedge all_div2[i]) begin
+      div2_rise[i] = $time;
+      div2_rises[i]++;
+    end
+    always @(posedge all_div4[i]) begin
+      div4_rise[i] = $time;
+      div4_rises[i]++;
+    end
+  end
+
+  // WAVEFORM DUMP
+  // +dump=FILE writes this scope's own signals, not the netlists below it
+  initial begin
+    string dump;
+    if ($value$plusargs("dump=%s", dump)) begin
+      $dumpfile(dump);
+      $dumpvars(1, gate_top_tb);
     end
   end
 
@@ -111,6 +162,43 @@ module gate_top_tb;
     rst_cfg_n = 1'b1;
   endtask
 
+  // EDGE CHECK
+  // Called in the middle of each core cycle. A divided clock rises at most once a core cycle, at the
+  // time of that cycle's clk_core edge. Every clk_div2 edge of the cycle falls at one time, and each
+  // clk_div4 edge falls on a clk_div2 edge of its own partition, so the two rise together.
+  task automatic check_edges(input string label, input int n);
+    time div2_time;
+
+    div2_time = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (div2_rises[i] > 1 || div4_rises[i] > 1) begin
+        fail($sformatf("%s: cycle %0d: divided clock %0d rose %0d and %0d times in one core cycle",
+                       label, n, i, div2_rises[i], div4_rises[i]));
+      end
+      if (div2_rises[i] != 0) begin
+        if (div2_rise[i] != core_rise) begin
+          fail($sformatf("%s: cycle %0d: clk_div2 %0d rose at %0t, the core edge at %0t", label, n, i,
+                         div2_rise[i], core_rise));
+        end
+        if (div2_time == 0) div2_time = div2_rise[i];
+        if (div2_rise[i] != div2_time) begin
+          fail($sformatf("%s: cycle %0d: clk_div2 %0d rose at %0t, another at %0t", label, n, i,
+                         div2_rise[i], div2_time));
+        end
+      end
+      if (div4_rises[i] != 0 && (div2_rises[i] == 0 || div4_rise[i] != div2_rise[i])) begin
+        fail($sformatf("%s: cycle %0d: clk_div4 %0d rose at %0t without its clk_div2 edge", label, n, i,
+                       div4_rise[i]));
+      end
+    end
+    foreach (div2_rises[i]) begin
+      div2_edges += div2_rises[i];
+      div4_edges += div4_rises[i];
+    end
+    div2_rises = '{default: 0};
+    div4_rises = '{default: 0};
+  endtask
+
   // DIVIDER WINDOW
   // Sampled in the middle of each core cycle. Before the start every divided clock is low. From
   // the start on, clk_div2 is high in phases 1 and 3 and clk_div4 in phases 1 and 2, so both rise
@@ -125,10 +213,15 @@ module gate_top_tb;
 
     start = -1;
     release_at = '{default: -1};
+    div2_rises = '{default: 0};
+    div4_rises = '{default: 0};
+    div2_edges = 0;
+    div4_edges = 0;
     for (int n = 0; n < WINDOW_CYCLES; n++) begin
       @(negedge clk_core);
-      div2 = {flop_div2, chan_div2, ctl_clk_div2};
-      div4 = {flop_div4, chan_div4, ctl_clk_div4};
+      div2 = all_div2;
+      div4 = all_div4;
+      check_edges(label, n);
       if (start < 0 && (div2 != '0 || div4 != '0)) begin
         start = n;
         if (phase !== 2'd1) fail($sformatf("%s: divided clocks started in phase %0d", label, phase));
@@ -168,6 +261,8 @@ module gate_top_tb;
     end
     $display("%s: divided clocks of all four partitions started %0d core cycles after the release in phase 1 and stayed in phase for %0d cycles, ctl_rst_n rose %0d cycles after the start",
              label, start, WINDOW_CYCLES - start, release_at[0] - start);
+    $display("%s: %0d clk_div2 and %0d clk_div4 rising edges at flops, partition pins and ports, each on its core edge, every clk_div4 edge with its clk_div2 edge",
+             label, div2_edges, div4_edges);
   endtask
 
   initial begin
