@@ -99,9 +99,18 @@ gate_two_state = $(GATE_TWO_STATE) +verilator+rand+reset+2 +verilator+seed+$(GAT
 gate_four_state = $(GATE_SIM) -nospecify --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) --seed $(GATE_SEED) \
   -I$(GATE_BUILD) $(GATE_BUILD)/cells/kit.v
 
+# The four-state run dumps the bench's own signals, from which the committed picture is drawn
+GATE_DIVIDER_DUMP = $(GATE_BUILD)/divider_four_state.vcd
+GATE_DIVIDER_PICTURE = runs/divider_phases.png
+
 gate-divider: $(GATE_TWO_STATE)
 	$(call gate_run,divider_two_state,$(gate_two_state) +test=divider,GATE DIVIDER PASS)
-	$(call gate_run,divider_four_state,$(gate_four_state) --top gate_top_tb +test=divider $(GATE_SOURCES),GATE DIVIDER PASS)
+	@rm -f $(GATE_DIVIDER_DUMP)
+	$(call gate_run,divider_four_state,$(gate_four_state) --top gate_top_tb +test=divider +dump=$(GATE_DIVIDER_DUMP) \
+	  $(GATE_SOURCES),GATE DIVIDER PASS)
+	$(PYTHON) scripts/divider_waves.py --vcd $(GATE_DIVIDER_DUMP) --log $(GATE_BUILD)/logs/divider_four_state.log \
+	  --source "make gate-divider, four-state run on $(call gate_source,hlb_chan) and $(call gate_source,hlb_top)" \
+	  --out $(GATE_DIVIDER_PICTURE)
 
 gate-scan: runs/scan_chains.csv $(GATE_TWO_STATE)
 	$(call gate_run,scan_two_state,$(gate_two_state) +test=scan,GATE SCAN PASS)
@@ -115,8 +124,8 @@ gate-xcheck: $(GATE_BUILD)/netlists.inputs $(GATE_CELLS)
 
 # BAD INPUTS
 # Copies of the partition netlist with one scan input cut, with one scan enable held low and
-# with the controllers' reset register off its reset, and the two faults that the top bench
-# forces. The four-state runs take the copy, because forcing a pin inside a partition slowed
+# with the controllers' reset register off its reset, and the three faults that the top bench
+# injects. The four-state runs take the copy, because forcing a pin inside a partition slowed
 # the simulator from 20 seconds to 18 minutes.
 GATE_BAD = $(GATE_BUILD)/bad
 GATE_CUT_CHAIN = '_DFF_P_$$:SI=1'"'"'b0'
@@ -140,6 +149,7 @@ gate-bad: $(GATE_TWO_STATE) $(GATE_BUILD)/gate_chains.svh
 	$(call gate_bad,bad_divider_two_state,$(gate_two_state) +test=divider +fault=div_phase,^GATE DIVIDER FAIL)
 	$(call gate_bad,bad_divider_four_state,$(gate_four_state) --top gate_top_tb +test=divider +fault=div_phase \
 	  $(GATE_SOURCES),^GATE DIVIDER FAIL)
+	$(call gate_bad,bad_divider_edge_two_state,$(gate_two_state) +test=divider +fault=div4_skew,^FAIL .* clk_div4 .* without its clk_div2 edge)
 	$(call gate_bad,bad_xcheck_four_state,$(gate_four_state) --top gate_xcheck_tb \
 	  $(subst $(GATE_NETLIST_hlb_chan),$(GATE_BAD)/no_reset.v,$(GATE_XCHECK)),^GATE XCHECK FAIL)
 
