@@ -67,8 +67,10 @@ if {$corner eq "slow"} {
 if {$level ne "hlb_top"} {
   exit
 }
+set model_dir $out_dir/models
+file mkdir $model_dir
 set source [open constraints/hlb_top_func.sdc]
-set model_sdc $out_dir/hlb_top_model.sdc
+set model_sdc $model_dir/hlb_top_model.sdc
 set target [open $model_sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" $line]} {
@@ -79,8 +81,6 @@ close $source
 close $target
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-set model_dir $out_dir/models
-file mkdir $model_dir
 write_timing_model -library_name hlb_top_$corner $model_dir/hlb_top_${corner}_registers.lib
 
 # FORWARDED CLOCK ARCS
@@ -125,8 +125,9 @@ if {![llength $arrivals]} {
 }
 set arrivals [lsort -real $arrivals]
 puts [format "clock arrival %s: clk_core at %d requester input registers %.1f to %.1f ps, mean %.1f ps;\
-  mean of every clk_core register %.1f ps" $corner_tag [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
-  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [mean_clock_arrival clk_core]]
+  mean of every clk_core register %.1f ps, of every clk_cfg register %.1f ps" $corner_tag [llength $arrivals] \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [mean_clock_arrival clk_core] [mean_clock_arrival clk_cfg]]
 foreach q {0 1 2 3} {
   foreach divider {2 4} {
     set clock ctl${q}_clk_div$divider
