@@ -3,141 +3,764 @@ Scup-HLB integration notes
 
 Each half stack of HBM3E gets one Scup-HLB, twelve per chip. The block sits
 between the on-chip network on its north edge and the 16 pseudo-channel
-controllers on its south edge, which abut it. These notes list what the chip
-must provide and what it can rely on. Exact figures are in the design plan and
-the interface specification, and are not repeated here where a check depends on
-them.
+controllers on its south edge, which abut it. It is a 457.920 x 228.960 um
+hard macro (``hlb_top``) that holds four copies of the channel partition
+(``hlb_chan``) and eight register files. These notes give what the chip must
+provide and what it can rely on. The ports, registers and behaviour are in the
+interface specification, and the budgets and targets in the design plan.
+
+Unless a row says otherwise, the figures below come from the hand-off run of
+2026-12-23 (``make handoff`` on the closure-pass layouts, run record "Hand-off
+views and divider phases"). Figures that follow the floorplan, the power grid or
+the clock trees will move with the next layouts and are marked *layout* where
+they appear.
+
+Pins
+----
+
+All signal pins are on the north, south and west edges, on M5 at the north and
+south and on M4 at the west. The east edge has no pin. Positions are pin
+centres in um from the west edge (north and south) or from the south edge
+(west), taken from the block's abstract (*layout*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 12 28
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+     - Position
+   * - north
+     - M5
+     - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 72
+     - 2.1 to 143.9
+   * - north
+     - M5
+     - ``rq0_*``
+     - 164
+     - 149.1 to 186.9
+   * - north
+     - M5
+     - ``rq1_*``
+     - 164
+     - 189.0 to 226.9
+   * - north
+     - M5
+     - ``clk_core``, ``test_mode``, ``rst_core_n``, ``scan_en``
+     - 4
+     - 227.0, 227.1, 227.2, 228.0
+   * - north
+     - M5
+     - ``rq2_*``
+     - 164
+     - 229.2 to 266.9
+   * - north
+     - M5
+     - ``rq3_*``
+     - 164
+     - 269.1 to 306.9
+   * - south
+     - M5
+     - ``pc00_*`` to ``pc03_*``, ``ctl0_*`` at 50.3 to 51.9
+     - 591
+     - 2.7 to 98.8
+   * - south
+     - M5
+     - ``pc04_*`` to ``pc07_*``, ``ctl1_*`` at 155.7 to 157.3
+     - 591
+     - 109.2 to 204.0
+   * - south
+     - M5
+     - ``pc08_*`` to ``pc11_*``, ``ctl2_*`` at 301.2 to 302.5
+     - 591
+     - 253.3 to 349.7
+   * - south
+     - M5
+     - ``pc12_*`` to ``pc15_*``, ``ctl3_*`` at 406.6 to 407.9
+     - 591
+     - 358.7 to 455.1
+   * - west
+     - M4
+     - ``cfg_in_*``, ``cfg_out_*``, ``rst_cfg_n`` at 193.0, ``clk_cfg`` at
+       210.3
+     - 20
+     - 185.3 to 210.8
+
+The requester groups span 157.8 um over the centre, in requester order from
+west to east. Each partition's controller pins lie under its own width, in
+pseudo-channel order, with its three ``ctl{q}_*`` pins at the middle.
 
 Clocks
 ------
 
+The block makes its own divided clocks, so the chip supplies only ``clk_core``
+and ``clk_cfg``. The controllers must run their command, completion and status
+ports on the forwarded clocks of their own partition, and must never take
+another partition's divided clock.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 24 26 14 36
 
    * - Clock
      - Source
+     - Period
      - Notes
    * - ``clk_core``
-     - chip clock pin, 1.05 GHz, north edge centre
-     - Shared with the network. Insertion inside the block is held to at most
-       650 ps to match it.
+     - pin, north edge centre
+     - 952 ps
+     - Shared with the network. 10 ns in scan shift and capture.
    * - ``clk_cfg``
-     - pin, 100 MHz, west edge
-     - Asynchronous to every other clock. Also the scan clock of the ring
-       domain.
-   * - ``ctl{q}_clk_div2``, ``ctl{q}_clk_div4``
-     - made in partition q from ``clk_core``
-     - Forwarded to that partition's four controllers. All eight are in phase.
-       In test mode they carry ``clk_core``.
+     - pin, west edge
+     - 10 ns
+     - Asynchronous to every other clock. Scan clock of the ring domain, on
+       the same tester edges as ``clk_core`` in shift.
+   * - ``ctl{q}_clk_div2``
+     - partition q's divider
+     - 1904 ps
+     - Forwarded to partition q's four controllers. Carries ``clk_core`` in
+       test mode.
+   * - ``ctl{q}_clk_div4``
+     - partition q's divider
+     - 3808 ps
+     - As ``ctl{q}_clk_div2``. Rises on the same core edge.
 
-The block makes its own divided clocks, so the chip supplies no half-rate or
-quarter-rate clock. The controllers must run their command, completion and
-status ports on the forwarded clocks of their own partition, and must not take
-another divided clock.
+The insertion delays below are what the chip's trees must match (*layout*).
+The network's registers that face the requester ports must see ``clk_core`` at
+the same delay as the block's requester port registers, because the 380 ps
+budgets count from the block's own arrival. The controllers take the forwarded
+clocks at the block's pins, so their own tree adds to the figure given for the
+port. Each figure lies midway between the early and the late arrival with the
+5% derates, and the input is driven by a ``BUFx4_ASAP7_75t_R``.
 
-Reset sequence
---------------
+.. list-table:: Clock arrival from the clock pin (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Where
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` at the 1,692 requester input registers, mean
+     - 470.2
+     - 351.8
+     - 285.9
+   * - same, spread
+     - 459.5 to 490.6
+     - 342.8 to 368.1
+     - 278.0 to 300.1
+   * - ``clk_core``, mean over every register of the clock
+     - 474.6
+     - 355.0
+     - 288.6
+   * - ``clk_cfg``, mean over every register of the clock
+     - 247.8
+     - 190.8
+     - 158.8
+   * - ``ctl{q}_clk_div2`` at its pin, over the four partitions
+     - 373.8 to 398.2
+     - 277.0 to 302.3
+     - 224.5 to 249.0
+   * - ``ctl{q}_clk_div4`` at its pin, over the four partitions
+     - 361.0 to 385.5
+     - 268.1 to 293.3
+     - 217.2 to 241.8
+
+Note that each partition's
+``ctl{q}_clk_div4`` reaches its pin about 13 ps ahead of ``ctl{q}_clk_div2``,
+although both rise on the same core edge. The plan's limits are 650 ps of
+``clk_core`` insertion and 765 ps for the divided clocks, at a sink or
+forwarded pin.
+
+The gate-level divider run on the routed netlists shows the eight forwarded
+clocks starting in phase 1 of the top's phase counter and staying in phase,
+after reset and after leaving scan shift with random chain contents. Every
+rising edge at the divider flops, the partition pins and the ports falls on
+its ``clk_core`` edge, and every ``clk_div4`` edge on a ``clk_div2`` edge. The
+run is zero-delay, so it shows the cycle but not the skew, which the table
+above gives. A divider started one core cycle late fails it.
+
+.. figure:: ../runs/divider_phases.png
+
+   Divider phases after reset and after scan shift, drawn from the dump of the
+   four-state divider run (``make gate-divider``, run of 2026-12-23 on the
+   closure-pass netlists).
+
+Port budgets
+------------
+
+The chip times the block's ports against these budgets. Each input is assumed
+driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - Ports
+     - Clock
+     - Budget
+     - Counted from
+   * - ``rq*``
+     - ``clk_core``
+     - 380 ps
+     - the mean ``clk_core`` arrival at the block's registers
+   * - ``pc*_cmd*``, ``pc*_cpl*``, ``ctl*_rst_n``
+     - ``ctl{q}_clk_div2``
+     - 670 ps
+     - the forwarded clock at its pin
+   * - ``pc*_sts``
+     - ``ctl{q}_clk_div4``
+     - 1.9 ns
+     - the forwarded clock at its pin
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 5 ns
+     - the mean ``clk_cfg`` arrival at the block's registers
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - ``clk_core``, each output its chain's clock
+     - 100 ps
+     - the mean arrival of that clock, or the forwarded clock at its pin
+   * - every port in shift and in scan capture
+     - ``clk_core``, ``clk_cfg``
+     - 3.0 ns
+     - the mean arrival of that clock
+
+The budget is the input or output delay outside the block. Requester ports are
+registers at the pin. The hand-off constraints hold each mean arrival as a
+``-reference_pin`` on the register nearest the mean at SS, so the chip's timer
+reads them without any helper. The reset pins are asynchronous and
+``test_mode`` and ``scan_en`` are static in each mode.
+
+Resets
+------
 
 - ``rst_core_n`` and ``rst_cfg_n`` may be asserted at any time, together or
-  alone, and are asserted asynchronously inside. Hold ``rst_core_n`` low for at
-  least 32 ``clk_core`` cycles and ``rst_cfg_n`` for at least 4 ``clk_cfg``
-  cycles, with the clock running.
+  alone and in any order. Both are asserted asynchronously inside and released
+  through each level's own synchronizers.
+- Hold ``rst_core_n`` low for at least 32 ``clk_core`` cycles and ``rst_cfg_n``
+  for at least 4 ``clk_cfg`` cycles, with the clock running.
 - ``clk_core`` must run during and after ``rst_core_n``, because the dividers
   start from it. The forwarded clocks stay low until then.
-- After ``rst_core_n`` rises, the block raises ``rq*_req_ready`` by itself within
-  64 core cycles. The network needs no other start signal and should simply wait
-  for ready.
+- After ``rst_core_n`` rises, the dividers start 11 to 14 core cycles later,
+  ``ctl{q}_rst_n`` rises 32 core cycles after that, and the block raises
+  ``rq*_req_ready`` by itself within 64 core cycles. The network needs no
+  other start signal.
 - A ``rst_core_n`` alone loses every request in flight, and no completion
   returns for those requests. The ring registers keep their values, but window
   masks written over the ring return to their reset contents and must be
   written again.
 - After ``rst_cfg_n`` rises, the ring takes its first byte on the third rising
   ``clk_cfg`` edge. Earlier bytes are dropped.
-- Hold both reset pins high during scan shift. After leaving test mode, give
-  ``rst_core_n`` one pulse of the minimum length.
+- After leaving test mode, give ``rst_core_n`` one pulse of the minimum length.
 
-div_sync phase
---------------
-
-The top's phase counter and ``div_sync`` keep the eight dividers in phase with
-each other and with the top. Nothing in the chip needs to drive or observe them.
-The forwarded clocks of all four partitions rise together on the same
-``clk_core`` edge after every reset and after leaving test mode.
+Power-up needs the core reset: the divided reset release stays unknown until
+``rst_core_n`` is asserted, because its clock is stopped before the dividers
+start.
 
 Controllers and ctl_rst_n
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ctl{q}_rst_n`` falls at once with ``rst_core_n`` and rises 32 core cycles (8
-``clk_div4`` periods) after the dividers start, on an edge where both forwarded
-clocks rise, the same edge on which the partition's own divided reset ends
-(interface specification, Forwarded clocks and reset). While it is low a
-controller must:
+``ctl{q}_rst_n`` falls at once with ``rst_core_n`` and rises on an edge where
+both forwarded clocks rise, the same edge on which the partition's own divided
+reset ends. It is timed like a command bit, so it may be used with release
+synchronous to either forwarded clock. While it is low a controller must:
 
 - drop every outstanding command, because the block has cleared its tags
 - send no completion (``pc*_cpl_valid`` low)
 - expect ``pc*_cmd_valid`` low
 
 A completion for a tag that the block has not issued is dropped and counted in
-the partition's tag error register. ``ctl{q}_rst_n`` is timed like a command
-bit, so it may be used with release synchronous to either forwarded clock. In
-test mode it stays low, but every other output may carry scan data, so the
-controllers must be held by their own test control.
+the partition's tag error register. In test mode ``ctl{q}_rst_n`` stays low,
+but every other output may carry scan data, so the controllers must be held by
+their own test control.
 
-Port budgets
-------------
+Test mode and scan
+------------------
 
-The block takes the port budgets of the Scup-HLB requirements (Targets) at its
-pins. They are listed with the partition's boundary budgets in the design plan
-(Port budgets). Requester
-ports are registers at the pin. Controller ports are timed to the forwarded
-clocks at the south edge. Each input is assumed driven by a
-``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF. The reset pins are
-asynchronous, and ``test_mode`` and ``scan_en`` are static in each mode.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. Every domain but
+``clk_cfg`` runs on ``clk_core`` through the partitions' bypass muxes, and the
+tester shifts the ``clk_cfg`` chains on the same edges. Scan capture is
+``test_mode`` high with ``scan_en`` low. Hold both reset pins high during
+shift. In functional use ``test_mode`` and ``scan_en`` are held low, the scan
+inputs are held and the scan outputs are not read.
 
-Floorplan facing
+The block has 36 chains. None crosses a clock domain, and every chain's output
+has the polarity of its input. The lengths below are from the chain table that
+``make gate-chains`` traces from the routed netlists (*layout*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 20 26
+
+   * - Bits
+     - Level
+     - Clock
+     - Flops a chain
+   * - 0, 1, 2
+     - top
+     - ``clk_core``
+     - 3,190
+   * - 3
+     - top
+     - ``clk_cfg``
+     - 234
+   * - 4 + 8q, 5 + 8q, 6 + 8q
+     - ``u_chan{q}``
+     - ``clk_core``
+     - 2,496
+   * - 7 + 8q, 8 + 8q, 9 + 8q
+     - ``u_chan{q}``
+     - ``clk_div2``
+     - 4,524, 4,524, 4,522
+   * - 10 + 8q
+     - ``u_chan{q}``
+     - ``clk_div4``
+     - 112
+   * - 11 + 8q
+     - ``u_chan{q}``
+     - ``clk_cfg``
+     - 40
+
+The longest chain takes 4,524 shift cycles, 45.2 us a load at 100 MHz. The
+synchronizer stages, the dividers with their ``div_sync`` start register, the
+controllers' reset register and the top's phase counter are off the chains.
+
+M7 reservation
+--------------
+
+The block routes on M1 to M7 and leaves one third of the M7 tracks over its
+whole outline to the chip network: 38 stripes, each 4 um wide and running the
+full height, at x = 5.37 + 12k to 9.37 + 12k um (k = 0 to 37) (*layout*). The
+pattern is placed from the west SRAMs' edge, not from the block's west edge, so
+that the block's M7 supply pair in the free 8 um crosses each SRAM column. No
+wire or shape of the block lies in the stripes (floorplan check on the final
+layout, closure pass: 33.2% of M7).
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M7 straps, 0.544 um wide with 2.0 um between the pair, one pair in the free
+8 um of every 12 um, and the chip grid must join each of them. The partitions'
+M6 straps join the top's M7 straps inside the block.
+
+The specification allows 3% static IR drop per rail in the block, summed over
+both levels, and holds each level to 1.5%. The chip grid's own drop is not part
+of that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level (run)
+     - VDD
+     - VSS
+     - Limit
+   * - ``hlb_chan`` (closure pass, full sign-off)
+     - 0.27%
+     - 0.29%
+     - 1.5%
+   * - ``hlb_top`` (closure pass, branch 7ac4b3d)
+     - 1.17%
+     - 1.36%
+     - 1.5%
+   * - summed (second pass)
+     - 1.49%
+     - 2.35%
+     - 3%
+
+All three rows are *layout* figures. The summed row is from the second pass
+and has not been measured again on the closure-pass grid.
+
+Views and corners
+-----------------
+
+``make handoff`` writes each level's views from its final routed database into
+``build/handoff/LEVEL/`` and then reads every one back. Nothing of it is
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top holds the partitions' layouts, and the register files
+       as the kit gives them, as empty cells.
+   * - ``LEVEL.lef``
+     - Abstract with pins and obstructions. The partition's keeps 0.5 um of
+       real shapes at its edges.
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing views, each written in a session of its own corner from
+       constraints without ``set_driving_cell``, with arcs to the forwarded
+       clock pins under ``test_mode`` conditions.
+   * - ``LEVEL.v``
+     - Final netlist, with fill and tap cells.
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of each corner.
+   * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - Constraints of the three modes, written by the timer from the
+       project's constraints with the clocks propagated.
+
+The corners are the kit's SS, TT and FF libraries. The kit has one set of
+extraction rules, so the three SPEF files hold the same extraction. The
+register file has a typical view only, which every corner takes with a 10%
+derate. The capture constraints are the shift constraints with ``scan_en`` held
+at 0, as flat timing takes them, and the reasons for every exception stand in
+the project's constraints, since the written files carry no comments.
+
+The read-back loads the kit's technology and cell abstracts with each level's
+LEF, its Liberty of each corner, the netlist linked against those LEFs, the
+SPEF of each corner and, at SS, the three constraint files. The top is read
+with the partition's hand-off views. Pins must agree in name and direction
+between the LEF, the Liberty and the netlist, every driven net must carry
+parasitics, and no view may be read with a warning about itself. All six
+sessions passed in the hand-off run, and seven broken copies of the
+partition's views (a missing SPEF, a broken stream, a renamed LEF pin, a cut
+Liberty, a cell that no LEF holds, a net left out of the SPEF, a constraint on
+a missing port) each failed.
+
+Clock pairs
+-----------
+
+Flat timing times both routed netlists as one design with their extracted
+parasitics, in functional, shift and scan-capture mode at SS and FF. The table
+is a copy of the clock-pair table that ``make flat-timing`` generates. Flat
+timing on the layouts' own extraction made it in the closure pass, and the run
+of 2026-12-23 on the same layouts wrote it again unchanged (*layout*). Slack is
+in ps. A hold of "none" is a crossing whose hold check is
+removed and whose setup is bounded by a maximum delay, and a capture clock of
+"none" is a maximum delay that ends where case analysis stops the path.
+
+.. list-table:: Worst slack of each clock pair (flat timing, run of 2026-12-23)
+   :header-rows: 1
+   :widths: 12 20 20 12 12 12 12
+
+   * - Mode
+     - Launch
+     - Capture
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - capture
+     - ``clk_cfg``
+     - ``clk_cfg``
+     - 3509.0
+     - 55.4
+     - 4116.5
+     - 21.1
+   * - capture
+     - ``clk_cfg``
+     - ``clk_core``
+     - 6312.9
+     - none
+     - 6652.5
+     - none
+   * - capture
+     - ``clk_core``
+     - ``clk_cfg``
+     - 9751.5
+     - none
+     - 9887.4
+     - none
+   * - capture
+     - ``clk_core``
+     - ``clk_core``
+     - 5440.8
+     - 30.7
+     - 5992.1
+     - 9.8
+   * - func
+     - ``clk_cfg``
+     - ``clk_cfg``
+     - 3509.0
+     - 55.4
+     - 4116.5
+     - 21.1
+   * - func
+     - ``clk_cfg``
+     - ``clk_core``
+     - 661.5
+     - none
+     - 816.5
+     - none
+   * - func
+     - ``clk_cfg``
+     - ``clk_div2``
+     - 442.8
+     - none
+     - 718.0
+     - none
+   * - func
+     - ``clk_cfg``
+     - ``none``
+     - 9139.8
+     - none
+     - 9566.3
+     - none
+   * - func
+     - ``clk_core``
+     - ``clk_cfg``
+     - 724.2
+     - none
+     - 843.8
+     - none
+   * - func
+     - ``clk_core``
+     - ``clk_core``
+     - -21.3
+     - 30.7
+     - 201.2
+     - 8.1
+   * - func
+     - ``clk_core``
+     - ``clk_div2``
+     - 107.6
+     - 72.2
+     - 412.2
+     - 34.3
+   * - func
+     - ``clk_core``
+     - ``clk_div4``
+     - 332.6
+     - 214.9
+     - 542.6
+     - 125.0
+   * - func
+     - ``clk_core``
+     - ``none``
+     - 243.6
+     - none
+     - 590.7
+     - none
+   * - func
+     - ``clk_div2``
+     - ``clk_cfg``
+     - 703.5
+     - none
+     - 839.4
+     - none
+   * - func
+     - ``clk_div2``
+     - ``clk_core``
+     - 156.2
+     - 91.9
+     - 506.7
+     - 36.9
+   * - func
+     - ``clk_div2``
+     - ``clk_div2``
+     - 293.7
+     - 42.0
+     - 1043.9
+     - 15.0
+   * - func
+     - ``clk_div2``
+     - ``clk_div4``
+     - 1235.8
+     - 258.1
+     - 1490.6
+     - 130.6
+   * - func
+     - ``clk_div2``
+     - ``ctl0_clk_div2``
+     - 392.1
+     - 280.6
+     - 795.2
+     - 137.9
+   * - func
+     - ``clk_div2``
+     - ``ctl1_clk_div2``
+     - 391.4
+     - 279.3
+     - 795.5
+     - 137.3
+   * - func
+     - ``clk_div2``
+     - ``ctl2_clk_div2``
+     - 391.8
+     - 279.7
+     - 795.2
+     - 137.6
+   * - func
+     - ``clk_div2``
+     - ``ctl3_clk_div2``
+     - 392.6
+     - 279.5
+     - 795.8
+     - 137.4
+   * - func
+     - ``clk_div4``
+     - ``clk_div2``
+     - 1532.9
+     - 83.3
+     - 1707.2
+     - 17.9
+   * - func
+     - ``clk_div4``
+     - ``ctl0_clk_div4``
+     - 3106.9
+     - 390.9
+     - 3328.1
+     - 206.2
+   * - func
+     - ``clk_div4``
+     - ``ctl1_clk_div4``
+     - 3099.2
+     - 400.1
+     - 3324.1
+     - 210.6
+   * - func
+     - ``clk_div4``
+     - ``ctl2_clk_div4``
+     - 2870.8
+     - 607.2
+     - 3207.8
+     - 312.1
+   * - func
+     - ``clk_div4``
+     - ``ctl3_clk_div4``
+     - 2637.7
+     - 805.9
+     - 3079.3
+     - 423.1
+   * - func
+     - ``ctl0_clk_div2``
+     - ``clk_div2``
+     - 120.3
+     - 121.8
+     - 592.3
+     - 59.0
+   * - func
+     - ``ctl0_clk_div4``
+     - ``clk_div4``
+     - 1507.2
+     - 139.6
+     - 1658.6
+     - 60.9
+   * - func
+     - ``ctl1_clk_div2``
+     - ``clk_div2``
+     - 118.7
+     - 123.2
+     - 591.5
+     - 58.9
+   * - func
+     - ``ctl1_clk_div4``
+     - ``clk_div4``
+     - 1505.9
+     - 140.0
+     - 1657.4
+     - 61.3
+   * - func
+     - ``ctl2_clk_div2``
+     - ``clk_div2``
+     - 119.1
+     - 122.6
+     - 591.7
+     - 59.0
+   * - func
+     - ``ctl2_clk_div4``
+     - ``clk_div4``
+     - 1505.2
+     - 140.6
+     - 1657.1
+     - 61.7
+   * - func
+     - ``ctl3_clk_div2``
+     - ``clk_div2``
+     - 120.4
+     - 121.7
+     - 592.3
+     - 58.9
+   * - func
+     - ``ctl3_clk_div4``
+     - ``clk_div4``
+     - 1506.4
+     - 140.2
+     - 1657.7
+     - 60.6
+   * - shift
+     - ``clk_cfg``
+     - ``clk_cfg``
+     - 3509.0
+     - 55.4
+     - 4116.5
+     - 21.1
+   * - shift
+     - ``clk_cfg``
+     - ``clk_core``
+     - 6312.9
+     - none
+     - 6652.5
+     - none
+   * - shift
+     - ``clk_core``
+     - ``clk_cfg``
+     - 5794.6
+     - none
+     - 6348.3
+     - none
+   * - shift
+     - ``clk_core``
+     - ``clk_core``
+     - 5440.9
+     - 30.7
+     - 5992.1
+     - 9.3
+
+The one setup miss, -21.3 ps at SS from ``rq2_cpl_ready``, is open (see Known
+weaknesses).
+
+Known weaknesses
 ----------------
 
-- The outline is a 2:1 rectangle of 457.920 x 228.960 um, derived from the
-  first synthesis counts with a band of at least 30 um for the top's wiring
-  (design plan, Floorplan).
-- North edge: requester ports over the centre in four 38 um groups in
-  requester order from west to east, 160 um in all, ``clk_core``, ``rst_core_n``, ``test_mode`` and ``scan_en`` at the
-  centre, and the scan ports west of the requester ports.
-- South edge: the controller ports in pseudo-channel order from ``pc00`` at the
-  west to ``pc15`` at the east, and each partition's ``ctl{q}_*`` pins at the
-  middle of its own four channels.
-- West edge: the ring ports, ``clk_cfg`` and ``rst_cfg_n``.
-- The block routes on M1 to M7. One third of the M7 tracks over the whole
-  outline, a 4 um stripe in every 12 um, is left free for the chip network. The
-  stripes are placed from the west edge of the block's SRAMs, not from the
-  block's west edge (design plan, Floorplan).
-- Inside the block static IR drop is held to 3% per rail, 1.5% in each level,
-  from the block's M7 supply straps. The chip grid's own drop is not part of
-  that figure.
+Open in the sign-off list:
 
-Ring order
-----------
+- Flat timing misses setup at SS by 21.3 ps from the input ``rq2_cpl_ready``
+  into ``u_rob2.cpl_valid``, where the top alone passes the same path in
+  sign-off. Flat timing takes the ``clk_core`` port reference at a partition
+  register 551 ps down the tree, and the top alone one of its own registers.
+  Which reference the chip's budget means is not settled, and the chip should
+  time the requester ports against the figures in Clocks above.
+- The partition's ``clk_core`` to ``clk_div4`` crossing skew is -120.9 ps at SS
+  against 120, from the core reset synchronizer to the status registers'
+  clears.
+- The top's full sign-off has not run on the closure-pass layouts. Its DRC,
+  LVS, power and IR figures are those of the second pass or of branch layouts.
+- The top's utilization (39.0% against 62%) and three horizontal cuts (64.4%,
+  65.3% and 68.7% against 60%) miss their targets.
 
-The configuration ring enters at ``cfg_in`` and passes the top (node 0) and
-``u_chan0`` to ``u_chan3`` (nodes 1 to 4) before ``cfg_out``, one ``clk_cfg``
-cycle per node. In the chip the block's ``cfg_out`` feeds the next block's
-``cfg_in``. A node counts only hops, so the hop count of a frame must include
-the five nodes of every block ahead of the target on the chip's ring. Twelve
-blocks make 60 nodes, which the 6-bit hop count covers with 6'h3f kept as the
-mark of a served frame.
-The frame format and registers are in the interface specification
-(Configuration ring). A read of a window mask needs a gap between its address
-and data bytes, which the ring master must leave, as given there.
+Of the design:
 
-Scan ports
-----------
+- A ring read of a window mask needs at least 12 ``clk_cfg`` cycles between its
+  address byte and its data byte at the top node. A ring master that sends them
+  closer reads a stale mask.
+- A command outstanding for more than 65,535 ``clk_div2`` cycles reports its
+  latency modulo 65,536, and may feed a short latency into the score.
+- A bank reads full for one extra ``clk_div2`` cycle when an issue and a
+  completion to it meet at a count of 7.
+- In the netlists the scan outputs carry the chains' last flops, so in
+  functional use they are not 0 as the RTL ties them, and up to 25 of the 36
+  scan outputs are unknown after reset in four-state simulation.
 
-The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 0
-to 3 are the top's own chains and bits 4 + 8q to 11 + 8q are those of
-``u_chan{q}``. No chain crosses a clock domain, and each level's ``clk_cfg``
-domain has its own chain. Shift runs at 100 MHz with ``test_mode`` and
-``scan_en`` high, with every domain but ``clk_cfg`` on ``clk_core``. The RTL
-ties the scan outputs low, and the layout flow stitches the chains after
-placement. In functional mode the scan inputs must be held and the outputs are
-not read.
+Of the views:
+
+- The top's timing view leaves out the exceptions that name a pin, so its
+  controller-port arcs count against ``clk_core`` without the divided period
+  that the top's multicycle paths give them. The view is therefore too tight
+  on those ports by one (``clk_div2``) or three (``clk_div4``) core periods.
+  The controller interface should be timed with the block's constraints, or
+  flat with its netlist.
+- The register file's figures are estimates from its typical view.
+- The constraints' port references are chosen at SS. At FF another register
+  may lie nearer the mean.
+- The read-back tolerates two warnings: the partition's completion record bits
+  22 and 23, which it drives as constants and which have no arc, and the top's
+  multicycle paths to status pins whose registers synthesis dropped. The GDS is
+  checked for its header only and is not read back further.

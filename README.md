@@ -93,3 +93,15 @@ committed counts), `make coverage`, `make model` (the Murphi models, outside CI)
 
 Where a check of our own stands in for what the sign-off tool does not measure, it is named in the
 table above. The sign-off tool itself is not wrapped or re-checked.
+
+## Hand-off views
+
+`make handoff` writes what the chip reads of each level from its final routed database
+(`build/hlb_chan/6_final.odb`, `build/hlb_top/7_eco.odb`) into `build/handoff/LEVEL/`: the GDS,
+the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, and the
+constraints of functional, shift and scan-capture mode with their port references written out.
+It then reads every view back (the top with the partition's hand-off views) and fails on a
+missing or unreadable view, and its bad-input cases run after it (`make handoff-bad`). `make
+signoff` runs it after the gate-level runs. The views are not committed. The pins, clocks,
+budgets, resets, scan chains, supplies and the views' corners are described in the integration
+notes.
