@@ -244,10 +244,10 @@ Resets
   for at least 4 ``clk_cfg`` cycles, with the clock running.
 - ``clk_core`` must run during and after ``rst_core_n``, because the dividers
   start from it. The forwarded clocks stay low until then.
-- After ``rst_core_n`` rises, the dividers start 11 to 14 core cycles later,
-  ``ctl{q}_rst_n`` rises 32 core cycles after that, and the block raises
-  ``rq*_req_ready`` by itself within 64 core cycles. The network needs no
-  other start signal.
+- After ``rst_core_n`` rises, the dividers start (14 core cycles later in the
+  gate-level run), ``ctl{q}_rst_n`` rises 32 core cycles after that, and the
+  block raises ``rq*_req_ready`` by itself within 64 core cycles. The network
+  needs no other start signal.
 - A ``rst_core_n`` alone loses every request in flight, and no completion
   returns for those requests. The ring registers keep their values, but window
   masks written over the ring return to their reset contents and must be
