@@ -58,7 +58,7 @@ $(HANDOFF_DIR)/hlb_top/views.done: $(HANDOFF_DIR)/hlb_top.inputs
 # READ-BACK
 # Every view is read again as the chip will read it, each level in one session a corner, the top
 # with the partition's hand-off views.
-HANDOFF_ENV = LAYOUT=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR)
+HANDOFF_ENV = LAYOUT=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(GDS_PYTHON)
 
 handoff: $(HANDOFF_DIR)/hlb_chan/views.done $(HANDOFF_DIR)/hlb_top/views.done
 	@status=0; for level in hlb_chan hlb_top; do for corner in SS TT FF; do \
@@ -68,9 +68,10 @@ handoff: $(HANDOFF_DIR)/hlb_chan/views.done $(HANDOFF_DIR)/hlb_top/views.done
 	$(MAKE) --no-print-directory handoff-bad
 
 # BAD INPUTS
-# Copies of the partition's views with one view missing or broken must each fail the read-back.
-handoff-bad: $(HANDOFF_DIR)/hlb_chan/views.done
-	$(HANDOFF_ENV) bash tests/handoff/run.sh $(HANDOFF_DIR)/hlb_chan
+# Copies of the partition's views with one view missing or broken must each fail the read-back, and
+# so must a top stream whose partitions are empty.
+handoff-bad: $(HANDOFF_DIR)/hlb_chan/views.done $(HANDOFF_DIR)/hlb_top/views.done
+	$(HANDOFF_ENV) bash tests/handoff/run.sh $(HANDOFF_DIR)/hlb_chan $(HANDOFF_DIR)/hlb_top
 
 .PHONY: handoff handoff-bad
 

@@ -14,6 +14,15 @@ status=0
 CHECK_LEVEL=$level CHECK_CORNER=$corner CHECK_DIR=$view_dir CHAN_DIR=$chan_dir \
   $layout -threads 4 -exit scripts/handoff_check.tcl > "$log" 2>&1 || status=$?
 
+# The stream is read back once a level, in the SS session
+if [ "$corner" = SS ]; then
+  stream=(--gds "$view_dir/$level.gds" --lef "$view_dir/$level.lef" --level "$level" --label "handoff $level $corner")
+  if [ "$level" = hlb_top ]; then
+    stream+=(--chan-lef "$chan_dir/hlb_chan.lef")
+  fi
+  ${PYTHON:-python3} scripts/handoff_gds.py "${stream[@]}" >> "$log" 2>&1 || status=1
+fi
+
 # A view read with a warning about itself is not read cleanly, and neither are constraints that warn
 # while they are read, since the timer's messages on them do not name the file. There are two
 # exceptions. The partition drives completion record bits 22 and 23 as constants, for the top to fill
