@@ -415,14 +415,17 @@ the project's constraints, since the written files carry no comments.
 
 The read-back loads the kit's technology and cell abstracts with each level's
 LEF, its Liberty of each corner, the netlist linked against those LEFs, the
-SPEF of each corner and, at SS, the three constraint files. The top is read
-with the partition's hand-off views. Pins must agree in name and direction
-between the LEF, the Liberty and the netlist, every driven net must carry
-parasitics, and no view may be read with a warning about itself. All six
-sessions passed in the hand-off run, and seven broken copies of the
-partition's views (a missing SPEF, a broken stream, a renamed LEF pin, a cut
-Liberty, a cell that no LEF holds, a net left out of the SPEF, a constraint on
-a missing port) each failed.
+SPEF of each corner and, at SS, the three constraint files and the stream. The
+top is read with the partition's hand-off views. Pins must agree in name and
+direction between the LEF, the Liberty and the netlist, every driven net must
+carry parasitics, and no view may be read with a warning about itself. The
+stream must have the level as its only top cell, span the abstract's outline,
+and at the top hold the four partitions with their layout and the eight empty
+register files. All six sessions passed in the hand-off run. Eight broken
+copies of the partition's views (a missing SPEF, a broken stream, a stream of
+another cell, a renamed LEF pin, a cut Liberty, a cell that no LEF holds, a net
+left out of the SPEF, a constraint on a missing port) and a top stream with
+empty partitions each failed.
 
 Clock pairs
 -----------
@@ -762,5 +765,6 @@ Of the views:
   may lie nearer the mean.
 - The read-back tolerates two warnings: the partition's completion record bits
   22 and 23, which it drives as constants and which have no arc, and the top's
-  multicycle paths to status pins whose registers synthesis dropped. The GDS is
-  checked for its header only and is not read back further.
+  multicycle paths to status pins whose registers synthesis dropped. The stream
+  is read for its cells and outline, not compared with the abstract shape by
+  shape.

@@ -22,23 +22,32 @@ load. The views add up to about 1.4 GB, most of it the two GDS files and the six
     handoff hlb_top SS: hlb_top_func.sdc reads, 12 clocks
     handoff hlb_top SS: hlb_top_shift.sdc reads, 10 clocks
     handoff hlb_top SS: hlb_top_capture.sdc reads, 10 clocks
+    handoff hlb_top SS: stream reads, top cell hlb_top, 457.920 x 229.037 um, 1373491 instances,
+      8 fakeregfile_128x64, 4 hlb_chan
     PASS handoff hlb_top SS
     handoff hlb_chan SS: LEF macro hlb_chan, 1184 signal pins, 98.496 x 179.280 um
     handoff hlb_chan SS: netlist links against the LEFs, 203614 instances, ports as in the LEF
-    PASS handoff hlb_chan SS   (and TT, FF of both levels)
+    handoff hlb_chan SS: stream reads, top cell hlb_chan, 98.496 x 179.347 um, 1229681 instances
+    PASS handoff hlb_chan SS
 
-The bad inputs are copies of the partition's views with one view removed or broken. Each failed:
+The other four sessions (TT and FF of both levels) passed the same way. The bad inputs are copies
+of the partition's views with one view removed or broken, and a top stream whose partitions are
+empty cells. Each failed:
 
 ::
 
     CONTROL PASS good views
     BAD CASE PASS missing_spef: FAIL handoff hlb_chan SS: .../hlb_chan_TT.spef is missing or empty
     BAD CASE PASS stream: FAIL handoff hlb_chan SS: .../hlb_chan.gds has no GDSII header
+    BAD CASE PASS stream_cell: FAIL handoff hlb_chan SS: .../hlb_chan.gds has the top cells ['other'],
+      not hlb_chan alone
     BAD CASE PASS lef_pin: FAIL handoff hlb_chan SS: 2 pins differ between the LEF and hlb_chan_SS.lib
     BAD CASE PASS liberty: FAIL handoff hlb_chan SS: hlb_chan_SS.lib does not read
     BAD CASE PASS netlist: FAIL handoff hlb_chan SS: hlb_chan.v does not link against the LEFs
     BAD CASE PASS parasitics: FAIL handoff hlb_chan SS: 1 driven nets lack parasitics in hlb_chan_SS.spef
     BAD CASE PASS constraints: FAIL handoff hlb_chan SS: warnings while reading the views
+    BAD CASE PASS top_stream: FAIL handoff hlb_top SS: hlb_chan in .../hlb_top.gds spans (),
+      not the partition's layout
 
 The first read-back of the constraints passed a line that named a missing port, because the
 timer's warning on it names no file. The check now fails any warning printed while a constraint
@@ -123,7 +132,8 @@ Not run or not checked
 
 - ``make signoff`` as a whole, with the hand-off step in its list, and any sign-off run. Only the
   steps above ran.
-- The GDS is checked for its header only. Its contents are those of the existing merge rule.
+- The stream is read for its top cell, outline and macros, and not compared with the abstract
+  shape by shape.
 - The three SPEF files of a level hold the same extraction, since the kit has one set of rules.
 - The top's timing view has no exceptions that name a pin, so it is too tight on the controller
   ports (see the integration notes).
