@@ -15,6 +15,15 @@ A transfer takes place on a rising edge of the port's clock where valid and
 ready are both high. Port budgets, clock targets and the floorplan are given in
 the design plan.
 
+A port's input or output delay counts from the clock at the registers behind the
+port, in the level that owns the port. For a ``clk_core`` or ``clk_cfg`` port
+this is the mean clock arrival at those registers: the top's own registers for
+the requester, ring and scan ports of ``hlb_top``, and the partition's registers
+for its ``top_`` ports. The registers behind a controller port sit in a
+partition on a divided clock, so the port counts from its forwarded clock at the
+pin. Flat timing takes the same references. A port of the top therefore never
+counts from a partition's registers, which sit further down the clock tree.
+
 Ports of hlb_top
 ----------------
 

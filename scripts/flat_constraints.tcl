@@ -3,6 +3,9 @@ set chan_sdc constraints/hlb_chan_$constraint_mode.sdc
 if {[info exists ::env(FLAT_TOP_SDC)]} {
   set top_sdc $::env(FLAT_TOP_SDC)
 }
+if {[info exists ::env(FLAT_CHAN_SDC)]} {
+  set chan_sdc $::env(FLAT_CHAN_SDC)
+}
 foreach file [list $top_sdc $chan_sdc] {
   if {![file isfile $file]} {
     stop_session inputs "$file is missing"
@@ -62,6 +65,39 @@ if {$constraint_mode eq "func" && "PARTITION VIEWS ON DIVIDED CLOCKS" ni $droppe
   stop_session inputs "$top_sdc has no section PARTITION VIEWS ON DIVIDED CLOCKS to leave out"
 }
 
+# PORT REFERENCES
+# Each level counts its port budgets from the mean clock arrival at the registers behind its ports.
+# For the top's ports these are the top's own registers, but in the flat netlist the constraints'
+# clock-arrival helper would take its mean over the partitions' registers too, which are four times
+# as many, and put the reference at a partition register deep in the partition's tree. The flat
+# constraints therefore take the reference among the top's own registers, as the top alone does.
+# A clock with no such register (the forwarded clocks) counts from the clock itself, as in the top.
+proc interface_reference {clock_name} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock_name]
+  }
+  set_propagated_clock [all_clocks]
+  set sinks {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[string match u_chan* [get_full_name $cell]] || [get_property $cell is_clock_gate]
+        || ![string match *_ASAP7_75t_* [get_property $cell ref_name]]} continue
+    set clocks [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
+    if {$clocks ne [list $clock_name]} continue
+    lappend sinks [list [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}] $pin]
+  }
+  if {![llength $sinks]} {
+    return [list -clock $clock_name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}]
+  set ranked [lsort -real -index 0 [lmap sink $sinks { list [expr {abs([lindex $sink 0] - $mean)}] [lindex $sink 1] }]]
+  set pin [lindex $ranked 0 1]
+  puts [format "flat reference %s: %s at %.1f ps, mean of %d top registers %.1f ps" $clock_name \
+    [get_full_name $pin] [expr {$mean + [lindex $ranked 0 0]}] [llength $sinks] $mean]
+  list -clock $clock_name -reference_pin $pin
+}
+set flat_lines [lmap line $flat_lines { regsub -all {\[at_mean_arrival } $line {[interface_reference } }]
+
 # Only the mux outputs may be named inside a partition.
 set mux_names [lmap pin [dict values $mux_pins] { string map {. \\.} $pin }]
 set number 0
@@ -70,6 +106,9 @@ foreach line $flat_lines {
   set rest [regsub -all "u_chan\[^/\\s\]*/([join $mux_names |])" $line {}]
   if {[string first u_chan [regsub {#.*} $rest {}]] >= 0} {
     stop_session inputs "flat constraints line $number still names a partition pin: [string trim $line]"
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival} [regsub {#.*} $line {}]]} {
+    stop_session inputs "flat constraints line $number takes a reference that the flat constraints do not replace"
   }
   if {[regexp {^\s*set_clock_latency} $line]} {
     stop_session inputs "flat constraints line $number sets a clock latency, which the flat run propagates"
