@@ -45,6 +45,12 @@ proc judge {rule passed text} {
   lappend report_lines $line
 }
 
+proc note {text} {
+  global report_lines
+  puts "INFO $text"
+  lappend report_lines "INFO $text"
+}
+
 if {$timing_mode ne "func"} {
   stop_session inputs "the clock tree limits are for functional mode"
 }
@@ -84,7 +90,7 @@ proc scope_of {name} {
   if {[regexp {^(u_chan[0-3])/} $name -> scope]} {
     return $scope
   }
-  return top
+  expr {$::timing_level eq "hlb_chan" ? "partition" : "top"}
 }
 
 # The timer counts a generated clock's registers as its master's too, so each sink is put under
@@ -115,70 +121,123 @@ foreach domain [dict keys $latencies] {
 }
 
 # INSERTION AND SKEW
+# Each scope is one partition or the top's own registers, so that the flat run shows where a
+# domain's spread comes from.
+proc spread {sinks} {
+  set sorted [lsort -real -index 0 $sinks]
+  set total 0.0
+  foreach sink $sorted {
+    set total [expr {$total + [lindex $sink 0]}]
+  }
+  list {*}[lindex $sorted 0] {*}[lindex $sorted end] [expr {$total / [llength $sorted]}]
+}
+
+set means {}
 foreach domain [dict keys $latencies] {
   set by_scope {}
   dict for {name time} [dict get $latencies $domain] {
     dict lappend by_scope [scope_of $name] [list $time $name]
   }
-  set all [lsort -real -index 0 [concat {*}[dict values $by_scope]]]
-  lassign [lindex $all 0] low low_name
-  lassign [lindex $all end] high high_name
+  lassign [spread [concat {*}[dict values $by_scope]]] low low_name high high_name mean
+  dict set means $domain all $mean
   if {[dict exists $insertion_limits $domain]} {
     set limit [dict get $insertion_limits $domain]
     judge insertion_$domain [expr {$high <= $limit}] \
-      [format "%.1f ps against %d at %s (least %.1f ps)" $high $limit $high_name $low]
+      [format "%.1f ps against %d at %s (least %.1f ps, mean %.1f ps)" $high $limit $high_name $low $mean]
   } else {
-    puts [format "INFO insertion_%s: %.1f ps at %s (least %.1f ps)" $domain $high $high_name $low]
+    note [format "insertion_%s: %.1f ps at %s (least %.1f ps, mean %.1f ps)" $domain $high $high_name $low $mean]
   }
   set limit [expr {$timing_level eq "hlb_chan" ? $partition_skew_limit : $block_skew_limit}]
   judge skew_$domain [expr {$high - $low <= $limit}] \
     [format "%.1f ps against %d, %s to %s" [expr {$high - $low}] $limit $low_name $high_name]
-  if {$timing_level eq "flat"} {
-    dict for {scope sinks} $by_scope {
-      if {$scope eq "top"} continue
-      set sinks [lsort -real -index 0 $sinks]
-      lassign [lindex $sinks 0] low low_name
-      lassign [lindex $sinks end] high high_name
+  foreach scope [lsort [dict keys $by_scope]] {
+    lassign [spread [dict get $by_scope $scope]] low low_name high high_name mean
+    dict set means $domain $scope $mean
+    note [format "insertion_%s_%s: %.1f to %.1f ps, mean %.1f ps, %d sinks" $domain $scope $low $high $mean \
+      [llength [dict get $by_scope $scope]]]
+    if {$timing_level eq "flat" && $scope ne "top"} {
       judge skew_${domain}_$scope [expr {$high - $low <= $partition_skew_limit}] \
         [format "%.1f ps against %d, %s to %s" [expr {$high - $low}] $partition_skew_limit $low_name $high_name]
     }
   }
 }
 
+# Where the divided trees land against the core tree, in each scope that has both
+foreach domain {clk_div2 clk_div4} {
+  if {![dict exists $means $domain] || ![dict exists $means clk_core]} continue
+  dict for {scope mean} [dict get $means $domain] {
+    if {$scope eq "all" || ![dict exists $means clk_core $scope]} continue
+    note [format "balance_%s_%s: mean %.1f ps after clk_core's" $domain $scope \
+      [expr {$mean - [dict get $means clk_core $scope]}]]
+  }
+}
+
 # CROSSING PAIRS
-# Every register pair on a worst setup or hold path between clk_core and a divided clock, with the
-# capture latency less the launch latency. Paths from ports have no launch register and are skipped.
+# Every crossing endpoint between clk_core and a divided clock, with every register behind it on
+# the launch clock, found by walking the timer's enabled arcs back from the endpoint. A pair's skew
+# is the capture latency less the launch latency. Ports, clock gates and the divider flops are no
+# sinks and are left out.
+set sink_domain {}
+set sink_latency {}
+dict for {domain pins} $latencies {
+  dict for {name time} $pins {
+    dict set sink_domain $name $domain
+    dict set sink_latency $name $time
+  }
+}
+# The status registers feed only clk_div2 logic, so clk_div4 to clk_core may have no pairs.
 if {$timing_level ne "hlb_top"} {
   foreach {from to expected} {clk_core clk_div2 1 clk_div2 clk_core 1 clk_core clk_div4 1 clk_div4 clk_core 0} {
-    if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} continue
-    set pairs {}
+    if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} {
+      judge crossing_${from}_$to 0 "the clock $from or $to is missing"
+      continue
+    }
+    set endpoints {}
     foreach delay {max min} {
       foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
                      -group_path_count 1000000 -endpoint_path_count 1] {
-        if {[catch {get_property $end startpoint} start] || [get_property $start is_port]} continue
         set endpoint [get_property $end endpoint]
         if {[get_property $endpoint is_port]} continue
-        set launch [register_clock [get_property $start instance]]
-        set capture [register_clock [get_property $endpoint instance]]
-        if {$launch eq "" || $capture eq ""} continue
-        dict set pairs "[get_full_name $launch] [get_full_name $capture]" [expr {[latency $capture] - [latency $launch]}]
+        dict set endpoints [get_full_name $endpoint] $endpoint
       }
     }
+    set pairs 0
+    set skipped 0
     set worst 0.0
     set worst_pair "none"
-    dict for {pair skew} $pairs {
-      if {abs($skew) > abs($worst)} {
-        set worst $skew
-        set worst_pair $pair
+    dict for {endpoint_name endpoint} $endpoints {
+      set capture [register_clock [get_property $endpoint instance]]
+      if {$capture eq "" || ![dict exists $sink_domain [get_full_name $capture]]} {
+        incr skipped
+        continue
+      }
+      set capture_name [get_full_name $capture]
+      if {[dict get $sink_domain $capture_name] ne $to} {
+        incr skipped
+        continue
+      }
+      foreach start [get_fanin -to $endpoint -startpoints_only -trace_arcs enabled] {
+        if {[get_property $start is_port]} continue
+        set launch_name [get_full_name $start]
+        if {![dict exists $sink_domain $launch_name] || [dict get $sink_domain $launch_name] ne $from} continue
+        set skew [expr {[dict get $sink_latency $capture_name] - [dict get $sink_latency $launch_name]}]
+        incr pairs
+        if {abs($skew) > abs($worst)} {
+          set worst $skew
+          set worst_pair "$launch_name to $capture_name"
+        }
       }
     }
-    if {![dict size $pairs] && !$expected} {
-      puts "INFO crossing_${from}_$to: no register pairs"
+    if {!$pairs && !$expected} {
+      note "crossing_${from}_$to: no register pairs"
       continue
     }
-    judge crossing_${from}_$to [expr {[dict size $pairs] > 0 && abs($worst) <= $crossing_skew_limit}] \
-      [format "%d register pairs, worst %.1f ps against %d (%s)" [dict size $pairs] $worst $crossing_skew_limit \
-         [join $worst_pair " to "]]
+    judge crossing_${from}_$to [expr {$pairs > 0 && abs($worst) <= $crossing_skew_limit}] \
+      [format "%d register pairs at %d endpoints, worst %.1f ps against %d (%s)" $pairs [dict size $endpoints] \
+         $worst $crossing_skew_limit $worst_pair]
+    if {$skipped} {
+      note "crossing_${from}_$to: $skipped endpoints on no $to register sink"
+    }
   }
 }
 

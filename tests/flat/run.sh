@@ -89,6 +89,34 @@ expect tree_cut_netlist "inputs" \
 expect tree_missing_spef "inputs" \
   session TIMING_LEVEL=hlb_chan "$layout" -threads 1 -exit scripts/clock_tree_report.tcl
 
+# CROSSING PAIRS
+# A small flat design whose status register has three core registers behind it. The late one's clock
+# misses clk_div4 by more than the limit, but its path is the worst for neither setup nor hold.
+crossing() {
+  local case=$1
+  shift
+  python3 tests/flat/crossing_case.py --out "$scratch/$case" "$@"
+  mkdir -p "$scratch/$case/out"
+}
+tree_session() {
+  local folder=$1
+  env TIMING_LEVEL=flat TIMING_CORNER=slow TIMING_MODE=func TIMING_OUT="$folder/out" \
+    TOP_NETLIST="$folder/top.v" CHAN_NETLIST="$folder/chan.v" TOP_SPEF="$folder/top.spef" CHAN_SPEF="$folder/chan.spef" \
+    FLAT_TOP_SDC="$folder/top.sdc" FLAT_CHAN_SDC="$folder/chan.sdc" "$layout" -threads 1 -exit scripts/clock_tree_report.tcl
+}
+crossing crossing_even
+expect_pass tree_crossing_even tree_session "$scratch/crossing_even"
+# The top's input counts from the top's own register, not from the one nearest the whole block's mean
+if grep -q '^flat reference clk_core: request/CLK ' "$scratch/tree_crossing_even.out"; then
+  echo "CHECK PASS tree_crossing_even: the top's ports count from the top's register"
+else
+  echo "CHECK FAIL tree_crossing_even: the top's ports do not count from the top's register"
+  grep '^flat reference' "$scratch/tree_crossing_even.out"
+  status=1
+fi
+crossing crossing_late_launch --late-stages 2
+expect tree_crossing_late_launch "crossing_clk_core_clk_div4" tree_session "$scratch/crossing_late_launch"
+
 # PARASITICS
 expect parasitics_missing_def "parasitics" \
   env LEVEL=hlb_chan DEF="$scratch/missing.def" PARASITICS=extract OUT_NETLIST="$scratch/own/chan.v" \
@@ -112,10 +140,12 @@ awk '/^# PARTITION VIEWS ON DIVIDED CLOCKS$/ { print "# PARTITION VIEWS"; next }
   > "$scratch/renamed_section.sdc"
 sed 's/u_chan\*\/ctl_clk_div4\]/u_chan*\/ctl_clk_div8]/' "$top_sdc" > "$scratch/partition_pin.sdc"
 { cat "$top_sdc"; echo "set_clock_latency -source 100 [get_clocks clk_div2]"; } > "$scratch/latency.sdc"
+{ cat "$top_sdc"; echo "set_input_delay -clock clk_core [mean_clock_arrival clk_core] [get_ports rq0_req_valid]"; } \
+  > "$scratch/mean_arrival.sdc"
 mkdir -p "$scratch/out"
 expect_pass constraints_committed \
   env TIMING_OUT="$scratch/out" "$layout" -threads 1 -exit "$scratch/constraints.tcl"
-for case in renamed_section partition_pin latency; do
+for case in renamed_section partition_pin latency mean_arrival; do
   expect "constraints_$case" "inputs" \
     env TIMING_OUT="$scratch/out" FLAT_TOP_SDC="$scratch/$case.sdc" "$layout" -threads 1 -exit "$scratch/constraints.tcl"
 done
