@@ -60,6 +60,66 @@ foreach name $divider_flops {
   swap_to_slvt [$block findInst $name]
 }
 
+# DIVIDED TREE DELAY
+# From the tap, the divider flop, its inverter and the bypass mux take about 120 ps at SS, and the
+# divided trees are built from the mux outputs by their own sink counts. The clk_div2 tree, which
+# holds most of the partition's registers, is about as deep as the core tree, but the clk_div4 tree
+# has two levels for its 112 status registers and lands about 110 ps ahead of the core registers.
+# Each divided clock therefore gets a chain of buffers on the divided leg of its mux, until its
+# registers' mean arrival meets the core registers' mean. A stage that would leave the means
+# further apart is taken out again.
+# The chain must not follow the mux. The timing view's clock tree path also takes the bypass leg,
+# whatever test_mode holds, and that leg starts from a core leaf. A chain behind the mux made the
+# view's latest sink about 610 ps instead of about 400 ps at SS, and scan capture clocked the status
+# registers 100 ps after the core registers.
+proc mean_clock_arrival_of {clock_name} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_clock_gate]} continue
+    set clocks [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
+    if {$clocks ne [list $clock_name]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "divided tree delay: $clock_name reaches no register"
+  }
+  expr {$total / $count}
+}
+
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival_of clk_core]
+set dbu [$block getDbUnitsPerMicron]
+set delay_stages {}
+foreach {clock mux} {clk_div4 u_divider.u_div4_mux.u_mux clk_div2 u_divider.u_div2_mux.u_mux} {
+  set mux_inst [$block findInst $mux]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  set gap [expr {$core_arrival - [mean_clock_arrival_of $clock]}]
+  puts [format "divided tree delay: %s registers %.1f ps ahead of clk_core at %.1f ps, mux output at %.1f ps" \
+    $clock $gap $core_arrival [get_property [get_pins $mux/Y] arrival_max_rise]]
+  set stages 0
+  while {$gap > 0} {
+    set stage [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $mux/A1] -buffer_name ${clock}_delay \
+      -net_name ${clock}_delayed -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]]
+    estimate_parasitics -placement
+    set next_gap [expr {$core_arrival - [mean_clock_arrival_of $clock]}]
+    if {abs($next_gap) >= abs($gap)} {
+      remove_buffers $stage
+      estimate_parasitics -placement
+      break
+    }
+    lappend delay_stages $stage
+    set gap $next_gap
+    incr stages
+  }
+  puts [format "divided tree delay: %s gets %d stages, registers %.1f ps ahead of clk_core" $clock $stages $gap]
+}
+# The repairs would size or remove the stages, which they take for plain buffers.
+if {[llength $delay_stages]} {
+  set_dont_touch $delay_stages
+}
+
 # PORT BUFFERS
 # Every port that switches gets its own buffer.
 buffer_ports -inputs -outputs
