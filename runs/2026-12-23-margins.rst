@@ -169,7 +169,7 @@ setup +3.2 ps), but the margin was put back to 15 ps, which covers the 14.1 ps t
 closure pass. Only the top's ECO was run again for it.
 
 Both levels were rebuilt with the margins above and the scan chains reordered along the clock tree
-(``runs/2026-12-24-stage-cells.rst``), and judged by ``--only routing,slack``:
+(``runs/2026-12-23-stage-cells.rst``), and judged by ``--only routing,slack``:
 
 .. list-table:: Sign-off slack items
    :header-rows: 1

@@ -81,7 +81,7 @@ Results
 -------
 
 Both levels were rebuilt from the floorplan with this change and the margins of the same day
-(``runs/2026-12-24-margins.rst``), and judged with
+(``runs/2026-12-23-margins.rst``), and judged with
 ``signoff run signoff/LEVEL.toml --only routing,slack``. The top's ECO was run twice, the figures
 are from the second. The closure pass's figures are from
 ``--only slack`` runs of its layouts on the same day.
