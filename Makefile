@@ -1,4 +1,5 @@
 LEVELS = hlb_chan hlb_top
+.DEFAULT_GOAL := all
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
