@@ -107,9 +107,13 @@ First review
        103,486 gcell-edge tracks, up to 162%, over ``u_chan1`` (WNS -397 ps),
        and the cut count gave 91% to 123%. The band grew to 30.24 um: 3,472
        tracks, 0.1% of the die, tightest 104%, WNS -65 ps (runs of
-       2026-12-22). Open: three cuts at 66.3%, 66.0% and 61.1% against 60%
-       by the cut count, and the top at 39.1% against 62% (design plan,
-       Floorplan). Planned: M5 and M6 straps in the band.
+       2026-12-22), and the top routes clean at that band. At the 100,000
+       um2 outline (16.85 um band, 12 um channel, a 21.6 um M6 corridor over
+       the partitions) the best of five attempts placed at +24.4 ps and
+       overflowed 24,237 tracks at global route (runs of 2026-12-23,
+       floorplan attempts). Open: the top at 39.0% against 62% and 104,845
+       um2 against 100,000 (design plan, Floorplan). The cut count is kept as
+       figures only.
    * - 9
      - At 0.16 um2 an instance the top's cells filled about 73% of the band
        beside the SRAMs, against 62%.

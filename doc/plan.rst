@@ -1201,8 +1201,11 @@ Scan flops replace all flops but these, which stay off the chains:
 The layout flow swaps the flops after the floorplan. A plain flop becomes an
 ``SDFHx1`` and a reset flop keeps its ``DFFASRHQNx1`` with an ``AO22x1`` scan
 mux on D. After global placement each clock domain's flops are stitched by
-location into that domain's chains, up to 8,000 flops each. No chain crosses a
-domain, so no lockup latch is needed. The RTL ties the scan outputs low, and
+location into that domain's chains, up to 8,000 flops each. Once the clock tree
+is built, each chain is put in the order of its flops along the tree, so that a
+shift hop runs between flops on the same or a neighbouring branch and needs no
+hold delay for the skew between far branches. No chain crosses a domain, so no
+lockup latch is needed. The RTL ties the scan outputs low, and
 the flow hangs each port on its chain's last flop. Clock gates are ``ICGx1``
 behind a wrapper with the test enable on ``test_mode``.
 
@@ -1309,8 +1312,9 @@ Known risks
 - The steering loop at 952 ps under a thinned M7, with inputs from all four
   partitions. The top's router leaves markers where the steering logic crowds
   the M7 supply stacks over ``u_chan1`` (first full pass: 50 after the ECO).
-- Horizontal capacity of the band and channel: three cuts exceed 60% by the cut
-  count (see Floorplan).
+- Horizontal capacity of the band and channel sets the top's outline: the
+  100,000 um2 outline leaves 68% of the tracks that the 30 um band routes with
+  (see Floorplan).
 - Hold at FF into the SRAM pins. The SRAM has a typical view only, so its
   timing figures are estimates.
 - The top times the partitions' divided ports through the Liberty views with
@@ -1326,21 +1330,13 @@ Known risks
 Open misses
 -----------
 
-Each stands in ``signoff/pending`` with its figure, from the runs of
-2026-12-23 (``runs/2026-12-23-first-full-pass.rst``).
+Each stands in ``signoff/pending`` with its figure.
 
-- The top's utilization is 39.0% of its rows against 62%; the band is sized by
-  the wiring that crosses it, not by the top's cells.
-- Three cuts of the top exceed 60% of their derated horizontal tracks: 64.7%,
-  64.7% and 67.4%.
-- ``requests_per_cycle`` is 3.984 in the sign-off tool's workload run.
-- The partition's gate-level runs, power and IR drop (zero-delay race above),
-  so the summed IR drop is not measured.
-- Slew at 13 pins of the partition's ``test_mode`` tree (326 ps against 320),
-  and the port buffers of ``rst_cfg_n`` at both levels and ``scan_in[3]`` at
-  the top.
-- The top's 41 routing markers in the sign-off checker.
-- Mutants: 19 of 30 in the partition, 21 of 30 at the top, against 26.
+- The top's outline is 104,845 um2 against the goal of 100,000 um2, and its
+  utilization 39.0% of its rows against 62%. The band is sized by the wiring
+  that crosses it. Five attempts at the 100,000 um2 outline did not route
+  (runs of 2026-12-23, floorplan attempts record, and Horizontal demand at 62%
+  above).
 
 Known weaknesses
 ----------------
@@ -1365,12 +1361,24 @@ Known weaknesses
   not run keep their state in simulation through the first reset, so the bench
   runs one reset cycle unjudged before each test. Silicon clears them on the
   level.
-- The layout's own extraction of the top read the worst setup path 8 ps better
-  than the sign-off tool's, so the top's last ECO session repairs setup at SS with
-  a 15 ps margin.
-- Flat timing takes the reference of the top's ``clk_core`` ports at a partition
-  register deep in the tree, and so reads the requester inputs about 20 ps short
-  at SS where the top alone passes them.
+- The layout's own extraction of the top reads the steering loop's
+  ``r3_request`` registers up to 14 ps better than the sign-off tool's, so the
+  top's last ECO session repairs setup at SS with a 15 ps margin (runs of
+  2026-12-23, margins record).
+- The partitions' clock pins set the block-wide core skew: ``u_chan1``'s
+  registers arrive about 30 ps before those of ``u_chan0`` and ``u_chan3``, and
+  nothing balances the four pins against each other.
+- The divided trees and the top's own branch are balanced on the placement
+  estimate at the tree stage. After routing the divided means sit 6 to 10 ps
+  ahead of the core tree, and a new placement can move the top's tree by more
+  than 100 ps.
+- The partition's timing view counts the bypass leg of the divider muxes in its
+  clock-tree delay whatever ``test_mode`` is, so any cell added after the muxes
+  moves the top's tree.
+- The top's hand-off Liberty is tighter than the constraints on the controller
+  ports by one or three core periods, since the timing model drops the
+  exceptions that name pins. The chip should time those ports with the
+  constraints or flat.
 - The kit's register-file view carries no macro flag, and the layout reads a
   run-time copy that adds it, so that the constraints' clock-arrival helper
   leaves the register files out of the port references, as the sign-off tool does.
