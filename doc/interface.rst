@@ -439,9 +439,10 @@ not holding an unaccepted command, and it takes the lowest free tag.
 
 The partition registers a request lane on the first core edge after the top's
 lane register loads and writes the queue on the second. A request written into
-an empty queue on core edge W can be issued on a ``clk_div2`` edge X only if X
-is at least three core edges after W, because the queue's head valid and head
-bank are ``clk_div2`` registers.
+an empty queue on core edge W is issued on the first ``clk_div2`` edge X that is
+at least three core edges after W, when its bank and a tag are free and the
+command register is empty, because the queue's head valid and head bank are
+``clk_div2`` registers.
 
 ``pc{p}_cpl_valid`` and ``pc{p}_cpl`` are sampled on every ``clk_div2`` edge.
 There is no ready, and the partition takes one completion per channel and
@@ -461,8 +462,8 @@ cycle.
      - completion info
 
 A tag is outstanding from the ``clk_div2`` edge that loads its command into the
-command register until the core edge on which its record leaves on a completion
-lane. A completion for a tag that is not outstanding, or for a tag whose entry
+command register until the core edge on which its record enters a completion
+lane register. A completion for a tag that is not outstanding, or for a tag whose entry
 already holds a completed record, is dropped and counted in the partition's
 error register. It never completes a request.
 
