@@ -440,8 +440,8 @@ not holding an unaccepted command, and it takes the lowest free tag.
 The partition registers a request lane on the first core edge after the top's
 lane register loads and writes the queue on the second. A request written into
 an empty queue on core edge W is issued on the first ``clk_div2`` edge X that is
-at least three core edges after W, when its bank and a tag are free and the
-command register is empty, because the queue's head valid and head bank are
+at least three core edges after W, when no other queue of the channel holds a
+request, its bank and a tag are free and the command register is empty, because the queue's head valid and head bank are
 ``clk_div2`` registers.
 
 ``pc{p}_cpl_valid`` and ``pc{p}_cpl`` are sampled on every ``clk_div2`` edge.
