@@ -88,8 +88,8 @@ if {$mode eq "shift"} {
 
 # SETUP AT SS
 # The hold sessions at FF cannot see setup at SS, and their delays at D can take a path into the
-# flops past the period. A last session at SS resizes the cells of such paths, which moves no
-# cell and adds none, and routes the changed nets again. Its 15 ps cover what this extraction reads
+# flops past the period. A last session at SS resizes the cells of such paths, then buffers where
+# sizing is not enough, and routes the changed nets again. Its 15 ps cover what this extraction reads
 # above sign-off's near the setup limit, up to 14 ps on the steering loop's r3_request registers.
 if {$corner eq "slow"} {
   source flow/net_edits.tcl
@@ -97,6 +97,9 @@ if {$corner eq "slow"} {
   set connections [net_connections]
   global_route -start_incremental
   repair_timing -setup -sequence "sizeup,swap" -setup_margin 15 -max_passes 100
+  # Where sizing alone leaves a path short, buffers on its long wires are taken out or added; the
+  # placer then legalizes the new cells and the changed nets are routed again below.
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin 15 -max_passes 20
   detailed_placement
   unroute_changed_nets $connections
   global_route -end_incremental -allow_congestion
