@@ -99,6 +99,15 @@ scheme = "qualified"
 from = ["u_cfg.lat_shift_cfg", "u_cfg.avg_shift_cfg", "u_cfg.bank_aware_cfg", "u_cfg.error_sent"]
 reason = "held words that the destination loads only after the synchronized toggle has changed"
 
+# PARTITION PORT BENCH
+# The top's bench reaches the partition only through the reorder buffer, which hides the lane order
+# and the queue's issue latency.
+[[extra_bench]]
+top = "tb_chan"
+files = ["tb/hlb_tb_controller.sv", "tests/chan/tb_chan.sv"]
+plusargs = ["+test=lanes +verilator+error+limit+100"]
+timescale = "1ns/1ps"
+
 # MUTANTS
 [[mutants.keep]]
 module = "hlb_divider"

@@ -1,0 +1,766 @@
+module tb_chan;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hlb_pkg::*;
+
+  localparam int REQUESTS_MAX = 8192;
+  localparam int CORE_RESET_MIN = 32;
+  localparam int CFG_RESET_MIN = 4;
+  localparam int LONE_ROUNDS = 2;              // each queue at both core phases of its write
+  localparam int ISSUE_AFTER_WRITE = 3;        // core edges from the queue write to the earliest issue
+  localparam int QUIET_CYCLES = 24;            // core cycles without a change before a score is judged
+  localparam int CREDIT_USE_AFTER = 3;
+  // Two lanes at core rate carry four records a clk_div2 cycle, the most that four channels complete,
+  // so with both lanes ready no record waits in its table. The bound leaves room over the six or
+  // seven core cycles from capture to the lane.
+  localparam int LANE_LAG_MAX = 12;
+
+  // STATE CODES
+  localparam int SENT = 1;
+  localparam int ISSUED = 2;
+  localparam int COMPLETED = 3;
+  localparam int RELEASED = 4;
+
+  // CLOCKS AND RESETS
+  real        core_period;
+  logic       clk_core = 1'b0;
+  logic       clk_cfg = 1'b0;
+  logic       rst_core_n = 1'b1;
+  logic       rst_cfg_n = 1'b1;
+  longint     core_edge = 0;
+  logic [CHAN_SCAN_CHAINS-1:0] scan_out;
+
+  // TOP SIDE OF THE PARTITION
+  logic        div_sync = 1'b0;
+  logic [3:0]  lane_valid = '0;
+  logic [86:0] lane_data [4];
+  logic [1:0]  out_valid;
+  logic [1:0]  out_ready = '0;
+  logic [9:0]  out_tag [2];
+  logic [63:0] out_rec [2];
+  logic [3:0]  credit_valid;
+  logic [1:0]  credit_bg [4];
+  logic [3:0]  done;
+  logic [7:0]  score [4];
+
+  // CONTROLLER PORTS
+  logic [3:0]  cmd_valid;
+  wire  [3:0]  cmd_ready;
+  logic [71:0] cmd [4];
+  wire  [3:0]  cpl_valid;
+  wire  [39:0] cpl [4];
+  wire  [31:0] sts [4];
+  logic        ctl_div2;
+  logic        ctl_div4;
+  logic        ctl_rst_n;
+
+  // RING PORTS
+  logic       cfg_out_valid;
+  logic [7:0] cfg_out_data;
+
+  // DESIGN
+  hlb_chan dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .pc0_cmd_valid(cmd_valid[0]),
+    .pc0_cmd_ready(cmd_ready[0]),
+    .pc0_cmd(cmd[0]),
+    .pc0_cpl_valid(cpl_valid[0]),
+    .pc0_cpl(cpl[0]),
+    .pc0_sts(sts[0]),
+    .pc1_cmd_valid(cmd_valid[1]),
+    .pc1_cmd_ready(cmd_ready[1]),
+    .pc1_cmd(cmd[1]),
+    .pc1_cpl_valid(cpl_valid[1]),
+    .pc1_cpl(cpl[1]),
+    .pc1_sts(sts[1]),
+    .pc2_cmd_valid(cmd_valid[2]),
+    .pc2_cmd_ready(cmd_ready[2]),
+    .pc2_cmd(cmd[2]),
+    .pc2_cpl_valid(cpl_valid[2]),
+    .pc2_cpl(cpl[2]),
+    .pc2_sts(sts[2]),
+    .pc3_cmd_valid(cmd_valid[3]),
+    .pc3_cmd_ready(cmd_ready[3]),
+    .pc3_cmd(cmd[3]),
+    .pc3_cpl_valid(cpl_valid[3]),
+    .pc3_cpl(cpl[3]),
+    .pc3_sts(sts[3]),
+    .ctl_clk_div2(ctl_div2),
+    .ctl_clk_div4(ctl_div4),
+    .ctl_rst_n(ctl_rst_n),
+    .cfg_in_valid(1'b0),
+    .cfg_in_data(8'h00),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .top_div_sync(div_sync),
+    .top_req0_valid(lane_valid[0]),
+    .top_req0_data(lane_data[0]),
+    .top_req1_valid(lane_valid[1]),
+    .top_req1_data(lane_data[1]),
+    .top_req2_valid(lane_valid[2]),
+    .top_req2_data(lane_data[2]),
+    .top_req3_valid(lane_valid[3]),
+    .top_req3_data(lane_data[3]),
+    .top_cpl0_valid(out_valid[0]),
+    .top_cpl0_ready(out_ready[0]),
+    .top_cpl0_tag(out_tag[0]),
+    .top_cpl0_rec(out_rec[0]),
+    .top_cpl1_valid(out_valid[1]),
+    .top_cpl1_ready(out_ready[1]),
+    .top_cpl1_tag(out_tag[1]),
+    .top_cpl1_rec(out_rec[1]),
+    .top_credit0_valid(credit_valid[0]),
+    .top_credit0_bg(credit_bg[0]),
+    .top_done0(done[0]),
+    .top_score0(score[0]),
+    .top_credit1_valid(credit_valid[1]),
+    .top_credit1_bg(credit_bg[1]),
+    .top_done1(done[1]),
+    .top_score1(score[1]),
+    .top_credit2_valid(credit_valid[2]),
+    .top_credit2_bg(credit_bg[2]),
+    .top_done2(done[2]),
+    .top_score2(score[2]),
+    .top_credit3_valid(credit_valid[3]),
+    .top_credit3_bg(credit_bg[3]),
+    .top_done3(done[3]),
+    .top_score3(score[3])
+  );
+
+  // CONTROLLER MODELS
+  int          ready_percent [4];
+  int          latency_min [4];
+  int          latency_max [4];
+  int          busy_permille = 0;
+  logic [3:0]  hold = '0;
+  logic [31:0] hold_tags [4];
+  logic [7:0]  throttle [4];
+  logic [7:0]  occupancy [4];
+  int          inject [4];
+  int          injected [4];
+  int          outstanding [4];
+  logic [15:0] busy_long [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_controller
+    hlb_tb_controller u_controller (
+      .clk_half(ctl_div2),
+      .clk_quarter(ctl_div4),
+      .rst_n(ctl_rst_n),
+      .cmd_valid(cmd_valid[c]),
+      .cmd(cmd[c]),
+      .cmd_ready(cmd_ready[c]),
+      .cpl_valid(cpl_valid[c]),
+      .cpl(cpl[c]),
+      .sts(sts[c]),
+      .ready_percent(ready_percent[c]),
+      .latency_min(latency_min[c]),
+      .latency_max(latency_max[c]),
+      .busy_permille(busy_permille),
+      .hold(hold[c]),
+      .hold_tags(hold_tags[c]),
+      .throttle(throttle[c]),
+      .occupancy(occupancy[c]),
+      .inject(inject[c]),
+      .injected(injected[c]),
+      .outstanding(outstanding[c]),
+      .busy_long(busy_long[c])
+    );
+  end
+
+  // RUN CONTROL
+  string test_name;
+  string bad;
+  int    errors = 0;
+  int    seed = 1;
+  bit    bad_used = 0;
+  bit    checks = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $error("%s", text);
+  endtask
+
+  // A deliberately wrong expectation for one check, to show that it fails
+  function automatic bit bad_now(input string name);
+    if (bad != name || bad_used) return 0;
+    bad_used = 1;
+    $display("NOTE: expectation of check '%s' corrupted on purpose", name);
+    return 1;
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    forever begin
+      #(core_period / 2.0);
+      core_edge = core_edge + 1;
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #5.0;
+      clk_cfg = 1'b1;
+      #5.0;
+      clk_cfg = 1'b0;
+    end
+  end
+
+  // PHASE COUNTER OF THE TOP
+  // Counts from the core reset's release and sends div_sync in every cycle with count 3, from
+  // DIV_SYNC_FIRST cycles on.
+  int phase_count;
+  int since_release;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_count <= 0;
+      since_release <= 0;
+      div_sync <= 1'b0;
+    end else begin
+      phase_count <= (phase_count + 1) % 4;
+      since_release <= since_release + 1;
+      div_sync <= (phase_count == 2) && (since_release + 1 >= DIV_SYNC_FIRST);
+    end
+  end
+
+  // REQUESTS
+  logic [86:0] word [REQUESTS_MAX];
+  int          state [REQUESTS_MAX];
+  longint      write_edge [REQUESTS_MAX];
+  longint      issue_edge [REQUESTS_MAX];
+  longint      capture_edge [REQUESTS_MAX];
+  bit          lone [REQUESTS_MAX];
+  logic [63:0] expected_record [REQUESTS_MAX];
+  int          requests = 0;
+  int          released = 0;
+  int          queue_order [4][4][$];          // ids in write order per channel and bank group
+  int          credit [4][4];
+  typedef struct {
+    int channel;
+    int bg;
+    longint usable;
+  } credit_return_t;
+  credit_return_t credit_returns [$];
+  int          tag_owner [4][32];
+  int          held_records [4];               // completed and not yet out on a lane
+  int          to_send [4][$];                 // ids waiting for their lane
+
+  function automatic logic [86:0] lane_word(input int id, input int channel, input int bg);
+    logic [86:0] data;
+    data = {$urandom(), $urandom(), $urandom()};
+    data[1:0] = 2'(channel);
+    data[3:2] = 2'(bg);
+    data[60:29] = 32'(id);
+    data[70:61] = 10'(id);
+    data[86:71] = 16'(id);
+    return data;
+  endfunction
+
+  // Adds a request for one queue to a lane's list
+  task automatic request(input int lane, input int channel, input int bg, input bit alone);
+    int id;
+    id = requests;
+    requests++;
+    word[id] = lane_word(id, channel, bg);
+    state[id] = 0;
+    lone[id] = alone;
+    to_send[lane].push_back(id);
+  endtask
+
+  // COMMAND AND COMPLETION MONITOR
+  // Divided-domain outputs are sampled in the middle of the first core cycle of each clk_div2
+  // cycle. A value seen there was loaded on the clk_div2 edge just passed (rise_edge), and the
+  // completion inputs seen there are captured on the next one.
+  longint      rise_edge = -1;
+  logic [3:0]  shown_valid = '0;
+  logic [3:0]  shown_ready = '0;
+  logic [71:0] shown_cmd [4];
+  logic [1:0]  done_due [4];
+  logic [11:0] latency_average [4];
+  longint      last_change [4];
+
+  task automatic divided_sample();
+    rise_edge = core_edge;
+    for (int c = 0; c < 4; c++) begin
+      if (c == 1 && done_due[c][1] && bad_now("done")) done_due[c][1] = 1'b0;
+      if (done[c] != done_due[c][1]) begin
+        fail($sformatf("top_done%0d is %b, expected %b two clk_div2 edges after the capture", c, done[c],
+                       done_due[c][1]));
+      end
+      done_due[c][1] = done_due[c][0];
+      command_sample(c);
+      completion_sample(c);
+      credit_sample(c);
+      shown_valid[c] = cmd_valid[c];
+      shown_ready[c] = cmd_ready[c];
+      shown_cmd[c] = cmd[c];
+    end
+  endtask
+
+  task automatic command_sample(input int c);
+    bit held;
+    int id;
+    int bg;
+    longint earliest;
+    logic [71:0] expected;
+    held = shown_valid[c] && !shown_ready[c];
+    if (held && !(cmd_valid[c] && cmd[c] == shown_cmd[c])) begin
+      fail($sformatf("pc%0d dropped or changed command %018h before it was accepted", c, shown_cmd[c]));
+    end
+    if (!cmd_valid[c] || held) return;
+
+    id = int'(cmd[c][63:32]);
+    bg = cmd[c][7:6];
+    if (id >= requests || state[id] != SENT) begin
+      fail($sformatf("pc%0d command %018h matches no request waiting in a queue", c, cmd[c]));
+      return;
+    end
+    if (queue_order[c][bg].size() == 0 || queue_order[c][bg][0] != id || bad_now("order")) begin
+      fail($sformatf("pc%0d bank group %0d issued request %0d out of its queue's write order", c, bg, id));
+    end else begin
+      void'(queue_order[c][bg].pop_front());
+    end
+    expected = {word[id][68:61], word[id][60:29], word[id][28], word[id][26:21], word[id][20:6], word[id][5:4],
+                word[id][3:2], word[id][27], cmd[c][4:0]};
+    if (cmd[c] != expected || word[id][1:0] != 2'(c)) begin
+      fail($sformatf("pc%0d command %018h for request %0d, expected %018h", c, cmd[c], id, expected));
+    end
+    // A tag comes free when its record enters a lane register, which the ports show only once the
+    // record leaves, so a tag is judged in use only until its completion
+    if (tag_owner[c][cmd[c][4:0]] >= 0 && state[tag_owner[c][cmd[c][4:0]]] == ISSUED) begin
+      fail($sformatf("pc%0d issued tag %0d while its command awaits completion", c, cmd[c][4:0]));
+    end
+
+    // Into an empty queue of an idle channel, the first clk_div2 edge that the write allows
+    if (lone[id]) begin
+      earliest = write_edge[id] + ISSUE_AFTER_WRITE;
+      if ((earliest - rise_edge) % 2 != 0) earliest++;
+      if (bad_now("lone")) earliest--;
+      if (rise_edge != earliest) begin
+        fail($sformatf("pc%0d issued lone request %0d on core edge %0d, written on %0d, expected %0d", c, id,
+                       rise_edge, write_edge[id], earliest));
+      end
+    end
+
+    tag_owner[c][cmd[c][4:0]] = id;
+    state[id] = ISSUED;
+    issue_edge[id] = rise_edge;
+    last_change[c] = core_edge;
+  endtask
+
+  task automatic completion_sample(input int c);
+    int id;
+    longint latency;
+    done_due[c][0] = 1'b0;
+    if (!cpl_valid[c]) return;
+    id = tag_owner[c][cpl[c][4:0]];
+    if (id < 0 || state[id] != ISSUED) return;
+    latency = (rise_edge + 2 - issue_edge[id]) / 2;
+    if (latency > 255) latency = 255;
+    expected_record[id] = {cpl[c][39:8], 8'(latency), 2'b00, 2'(c), cpl[c][7:5], word[id][27], word[id][86:71]};
+    average_update(c, 8'(latency));
+    state[id] = COMPLETED;
+    capture_edge[id] = rise_edge + 2;
+    held_records[c]++;
+    done_due[c][0] = 1'b1;
+    last_change[c] = core_edge;
+  endtask
+
+  // The top's credit counter takes a returned credit a cycle after it registers the pulse, and R3
+  // uses it a cycle later, so the lane register that spends it loads three core edges after the pulse
+  task automatic credit_sample(input int c);
+    int held;
+    if (!credit_valid[c]) return;
+    credit_returns.push_back('{c, credit_bg[c], rise_edge + CREDIT_USE_AFTER});
+    held = credit[c][credit_bg[c]];
+    foreach (credit_returns[i]) held += (credit_returns[i].channel == c && credit_returns[i].bg == credit_bg[c]);
+    if (held > BG_QUEUE_DEPTH || bad_now("credit")) begin
+      fail($sformatf("pc%0d returned a credit for bank group %0d beyond the queue depth", c, credit_bg[c]));
+    end
+  endtask
+
+  task automatic credits_take();
+    foreach (credit_returns[i]) begin
+      if (credit_returns[i].usable <= core_edge) credit[credit_returns[i].channel][credit_returns[i].bg]++;
+    end
+    credit_returns = credit_returns.find(item) with (item.usable > core_edge);
+  endtask
+
+  // SCORE MODEL
+  task automatic average_update(input int c, input logic [7:0] latency);
+    logic signed [12:0] difference;
+    logic signed [12:0] step;
+    difference = $signed({1'b0, latency, 4'd0}) - $signed({1'b0, latency_average[c]});
+    step = difference >>> 3'd3;
+    latency_average[c] = latency_average[c] + step[11:0];
+  endtask
+
+  // Judged only after a quiet spell with no record held, since issues, frees and status reach the
+  // score some cycles late
+  function automatic int score_expected(input int c);
+    int tags;
+    int sum;
+    tags = 0;
+    for (int t = 0; t < 32; t++) tags += (tag_owner[c][t] >= 0);
+    sum = int'(latency_average[c][11:4] >> 2) + occupancy[c] / 4 + throttle[c] / 4 + tags / 2;
+    return (sum > 255) ? 255 : sum;
+  endfunction
+
+  task automatic score_check();
+    int expected;
+    for (int c = 0; c < 4; c++) begin
+      if (core_edge - last_change[c] < QUIET_CYCLES || held_records[c] != 0) continue;
+      expected = score_expected(c) + ((c == 2 && bad_now("score")) ? 1 : 0);
+      if (score[c] != expected) begin
+        fail($sformatf("top_score%0d is %0d after %0d quiet core cycles, expected %0d", c, score[c],
+                       core_edge - last_change[c], expected));
+      end
+    end
+  endtask
+
+  // COMPLETION LANES
+  // A lane's record leaves on the next core edge when the valid seen now meets the ready set now.
+  // With ready held high the takes of one clk_div2 cycle show up in slot order: lane 0 and lane 1
+  // after the middle core edge, then lane 0 and lane 1 after the next clk_div2 edge.
+  logic [1:0]  out_shown_valid = '0;
+  logic [1:0]  out_shown_ready = '0;
+  logic [9:0]  out_shown_tag [2];
+  logic [63:0] out_shown_rec [2];
+  int          ready_percent_lanes = 100;
+  bit          rotation_checks = 0;
+  bit          lag_checks = 0;
+  int          ready_high_cycles = 0;
+  int          lane_next = -1;                 // round-robin position after the last take, -1 unknown
+  int          group_channels [$];
+  int          group_slots [$];
+  int          rotation_groups = 0;            // groups of two or more takes judged
+
+  task automatic lane_sample();
+    int id;
+    bit middle;
+    for (int k = 0; k < 2; k++) begin
+      if (out_shown_valid[k] && !out_shown_ready[k]
+          && !(out_valid[k] && out_tag[k] == out_shown_tag[k] && out_rec[k] == out_shown_rec[k])) begin
+        fail($sformatf("lane %0d dropped or changed record %016h before it was taken", k, out_shown_rec[k]));
+      end
+    end
+
+    // A clk_div2 cycle's group starts after its middle edge, where ctl_clk_div2 fell
+    middle = !ctl_div2;
+    if (middle) group_close();
+    for (int k = 0; k < 2; k++) begin
+      out_ready[k] = (ready_percent_lanes >= 100) || ($urandom_range(99) < ready_percent_lanes);
+    end
+    ready_high_cycles = (out_ready == 2'b11) ? ready_high_cycles + 1 : 0;
+    for (int k = 0; k < 2; k++) begin
+      if (!out_valid[k]) continue;
+      if (rotation_checks && ready_high_cycles > 2) begin
+        group_channels.push_back(out_rec[k][21:20]);
+        group_slots.push_back((middle ? 0 : 2) + k);
+      end
+      if (!out_ready[k]) continue;
+      id = int'(out_rec[k][15:0]);
+      record_leaves(k, id);
+    end
+    if (!rotation_checks || ready_high_cycles <= 2) begin
+      group_channels.delete();
+      group_slots.delete();
+      lane_next = -1;
+    end
+    out_shown_valid = out_valid;
+    out_shown_ready = out_ready;
+    out_shown_tag = out_tag;
+    out_shown_rec = out_rec;
+  endtask
+
+  task automatic record_leaves(input int k, input int id);
+    logic [63:0] expected;
+    int c;
+    if (id >= requests || state[id] != COMPLETED) begin
+      fail($sformatf("lane %0d record %016h matches no completed request", k, out_rec[k]));
+      return;
+    end
+    c = word[id][1:0];
+    expected = expected_record[id];
+    if (bad_now("record")) expected[24] = !expected[24];
+    if (out_rec[k] != expected || out_tag[k] != word[id][70:61]) begin
+      fail($sformatf("lane %0d record %016h tag %03h for request %0d, expected %016h tag %03h", k, out_rec[k],
+                     out_tag[k], id, expected, word[id][70:61]));
+    end
+    if (lag_checks && (core_edge + 1 - capture_edge[id] > LANE_LAG_MAX || bad_now("lag"))) begin
+      fail($sformatf("pc%0d record for request %0d left %0d core cycles after its capture with both lanes ready", c,
+                     id, core_edge + 1 - capture_edge[id]));
+    end
+    for (int t = 0; t < 32; t++) if (tag_owner[c][t] == id) tag_owner[c][t] = -1;
+    state[id] = RELEASED;
+    held_records[c]--;
+    released++;
+    last_change[c] = core_edge;
+  endtask
+
+  // Round robin over the channels, lane 0 first: the takes fill the slots from the first one, and
+  // their channels follow each other from the position after the previous take
+  task automatic group_close();
+    int distance;
+    int previous;
+    int slot;
+    if (group_channels.size() > 1) rotation_groups++;
+    previous = -1;
+    foreach (group_channels[i]) begin
+      slot = (i == 1 && bad_now("lane_slot")) ? i + 1 : i;
+      if (group_slots[i] != slot) begin
+        fail($sformatf("lane take of channel %0d in slot %0d, expected slot %0d", group_channels[i], group_slots[i],
+                       slot));
+      end
+      if (lane_next >= 0) begin
+        distance = (group_channels[i] - lane_next + 4) % 4;
+        if (distance <= previous || (i == 1 && bad_now("rotation"))) begin
+          fail($sformatf("lanes took channel %0d after channel %0d in one clk_div2 cycle, round robin from %0d",
+                         group_channels[i], group_channels[i - 1], lane_next));
+        end
+        previous = distance;
+      end
+    end
+    if (group_channels.size() > 0) lane_next = (group_channels[group_channels.size() - 1] + 1) % 4;
+    group_channels.delete();
+    group_slots.delete();
+  endtask
+
+  // REQUEST LANE DRIVER
+  // Lane l's register is the top's: its value shows for one core cycle, the partition registers it
+  // on the next edge and writes the queue on the one after, and a lane sends only against a credit.
+  task automatic lane_drive();
+    int id;
+    int c;
+    int bg;
+    credits_take();
+    for (int l = 0; l < 4; l++) begin
+      lane_valid[l] <= 1'b0;
+      lane_data[l] <= {$urandom(), $urandom(), $urandom()};
+      if (to_send[l].size() == 0) continue;
+      id = to_send[l][0];
+      c = word[id][1:0];
+      bg = word[id][3:2];
+      if (credit[c][bg] == 0) continue;
+      void'(to_send[l].pop_front());
+      credit[c][bg]--;
+      lane_valid[l] <= 1'b1;
+      lane_data[l] <= word[id];
+      state[id] = SENT;
+      write_edge[id] = core_edge + 2;
+      queue_order[c][bg].push_back(id);
+    end
+  endtask
+
+  // Everything is sampled and driven in the middle of the core cycle, away from both clock edges
+  always @(negedge clk_core) begin
+    if (checks && rst_core_n && ctl_rst_n) begin
+      if (ctl_div2) divided_sample();
+      lane_sample();
+      score_check();
+      lane_drive();
+    end
+    if (checks && cfg_out_valid) fail("cfg_out_valid with no ring traffic");
+  end
+
+  // SEQUENCES
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic controllers(input int ready, input int low, input int high);
+    for (int c = 0; c < 4; c++) begin
+      ready_percent[c] <= ready;
+      latency_min[c] <= low;
+      latency_max[c] <= high;
+    end
+  endtask
+
+  function automatic bit drained();
+    if (released != requests) return 0;
+    for (int l = 0; l < 4; l++) if (to_send[l].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drained(input int limit);
+    int waited = 0;
+    while (!drained() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!drained()) fail($sformatf("%0d of %0d requests released after %0d core cycles", released, requests, limit));
+  endtask
+
+  task automatic start();
+    foreach (credit[c, g]) credit[c][g] = BG_QUEUE_DEPTH;
+    credit_returns.delete();
+    foreach (tag_owner[c, t]) tag_owner[c][t] = -1;
+    foreach (held_records[c]) held_records[c] = 0;
+    foreach (latency_average[c]) latency_average[c] = '0;
+    foreach (done_due[c]) done_due[c] = '0;
+    foreach (last_change[c]) last_change[c] = 0;
+    shown_valid = '0;
+    out_shown_valid = '0;
+    checks = 0;
+    fork
+      begin
+        rst_core_n = 1'b0;
+        core_cycles(CORE_RESET_MIN);
+        #(core_period / 4.0);
+        rst_core_n = 1'b1;
+      end
+      begin
+        rst_cfg_n = 1'b0;
+        repeat (CFG_RESET_MIN) @(posedge clk_cfg);
+        #1.3;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    repeat (200) begin
+      if (ctl_rst_n) break;
+      @(posedge clk_core);
+    end
+    if (!ctl_rst_n) fail("ctl_rst_n did not rise within 200 core cycles of the reset");
+    core_cycles(2);
+    checks = 1;
+  endtask
+
+  // TESTS
+  // One request at a time into every queue, at both core phases of its write
+  task automatic lone_requests();
+    controllers(100, 2, 4);
+    for (int round = 0; round < LONE_ROUNDS; round++) begin
+      for (int q = 0; q < 16; q++) begin
+        @(posedge clk_core);
+        if ((core_edge % 2) != round) @(posedge clk_core);
+        request(q % 4, q / 4, q % 4, 1);
+        wait_drained(200);
+        core_cycles(8);
+      end
+    end
+  endtask
+
+  task automatic status_change();
+    for (int c = 0; c < 4; c++) begin
+      occupancy[c] <= 8'($urandom_range(255));
+      throttle[c] <= 8'($urandom_range(255));
+      last_change[c] = core_edge;
+    end
+  endtask
+
+  task automatic random_requests(input int count);
+    int lane;
+    for (int i = 0; i < count; i++) begin
+      lane = $urandom_range(3);
+      request(lane, $urandom_range(3), $urandom_range(3), 0);
+    end
+  endtask
+
+  // Completions held on some channels and let go together, so that several channels offer at once
+  task automatic offer_bursts(input int rounds);
+    logic [3:0] mask;
+    for (int round = 0; round < rounds; round++) begin
+      mask = 4'($urandom_range(15));
+      hold <= 4'hf;
+      random_requests(24 + $urandom_range(24));
+      core_cycles(60 + $urandom_range(40));
+      hold <= mask;
+      core_cycles($urandom_range(8));
+      hold <= '0;
+      core_cycles(20 + $urandom_range(20));
+    end
+  endtask
+
+  task automatic test_lanes();
+    start();
+    lone_requests();
+
+    // Round robin of the lanes with ready held high
+    rotation_checks = 1;
+    lag_checks = 1;
+    controllers(90, 2, 24);
+    random_requests(600);
+    wait_drained(4000);
+    controllers(100, 2, 10);
+    offer_bursts(24);
+    wait_drained(2000);
+    if (rotation_groups < 100 || bad_now("rotation_groups")) begin
+      fail($sformatf("only %0d clk_div2 cycles took two or more records, expected 100", rotation_groups));
+    end
+    rotation_checks = 0;
+    lag_checks = 0;
+
+    // Lanes that stall, with status and scores in play
+    ready_percent_lanes = 40;
+    status_change();
+    controllers(80, 2, 40);
+    random_requests(400);
+    wait_drained(6000);
+    ready_percent_lanes = 100;
+    core_cycles(QUIET_CYCLES + 8);
+
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (credit[c][g] != BG_QUEUE_DEPTH) fail($sformatf("pc%0d bank group %0d holds %0d of %0d credits at the end",
+                                                           c, g, credit[c][g], BG_QUEUE_DEPTH));
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "lanes";
+    if (!$value$plusargs("bad=%s", bad)) bad = "";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("tb_chan: test %s, clk_core %0.3f ns", test_name, core_period);
+    foreach (ready_percent[c]) begin
+      ready_percent[c] = 100;
+      latency_min[c] = 2;
+      latency_max[c] = 4;
+      hold_tags[c] = '0;
+      throttle[c] = '0;
+      occupancy[c] = '0;
+      inject[c] = 0;
+    end
+    foreach (lane_data[l]) lane_data[l] = '0;
+
+    // One reset runs unjudged, since a register whose clock has not run keeps its start state
+    start();
+    checks = 0;
+    core_cycles(8);
+
+    case (test_name)
+      "lanes": test_lanes();
+      default: fail({"unknown test ", test_name});
+    endcase
+    core_cycles(20);
+    if (bad != "" && !bad_used) fail({"check ", bad, " was never reached"});
+    $display("tb_chan: %0d requests, %0d records, %0d round-robin groups, %0d mismatches", requests, released,
+             rotation_groups, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #100us;
+    fail("watchdog: the run did not finish in 100 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
