@@ -80,7 +80,8 @@
       "+test=config +verilator+error+limit+100",
       "+test=divider +verilator+error+limit+100",
       "+test=tags +verilator+error+limit+100",
-      "+test=scores +verilator+error+limit+100"
+      "+test=scores +verilator+error+limit+100",
+      "+test=corners +verilator+error+limit+100"
     ],
     "timescale": "1ns/1ps"
   },

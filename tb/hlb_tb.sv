@@ -663,6 +663,7 @@ module hlb_tb;
     end
     if (offer_checks) offer_order(p, command[4:0]);
     if (word[41]) direct_waiting[r][p][bg]--;
+    if (contention_checks && p == contention_channel && bg == contention_bg) contention_turn(p, bg, r);
 
     tag_owner[p][command[4:0]] = 4 * index + r;
     bank_count[p][bank]++;
@@ -1750,6 +1751,200 @@ module hlb_tb;
     ring_play();
   endtask
 
+  // DIRECT REQUESTS BUILT IN THE BENCH
+  // The same entry layout as the case files, with the fields decoded from the header as the
+  // address table gives them
+  int case_count [4];
+
+  function automatic logic [191:0] direct_word(input int r, input int index, input int channel, input int bank_id,
+                                               input int gap);
+    logic [39:0] addr;
+    logic [95:0] hdr;
+    logic [1:0]  bg;
+    logic [5:0]  window;
+    logic [26:0] upper;
+    addr = {8'($urandom()), $urandom()};
+    bg = 2'(bank_id >> 2);
+    addr[12:11] = 2'(bank_id);
+    addr[14:13] = bg ^ addr[16:15];
+    hdr = {$urandom(), $urandom(), $urandom()};
+    hdr[39:0] = addr;
+    hdr[41] = 1'b1;
+    hdr[45:42] = 4'(channel);
+    hdr[95:64] = {2'(r), 14'(index), hdr[79:64]};
+    window = addr[20:15] ^ addr[26:21] ^ addr[32:27] ^ addr[38:33];
+    upper = {1'b1, addr[10:5], addr[29:15], addr[12:11], bg, hdr[40]};
+    return {4'ha, 28'd0, 8'(gap), 5'd0, upper, 2'd0, window, 16'(1) << channel, hdr};
+  endfunction
+
+  task automatic case_add(input int r, input int channel, input int bank_id, input int gap);
+    cases[4 * case_count[r] + r] = direct_word(r, case_count[r], channel, bank_id, gap);
+    case_count[r]++;
+    stream_length[r] = case_count[r];
+  endtask
+
+  task automatic cases_clear();
+    foreach (cases[i]) cases[i] = '0;
+    for (int r = 0; r < 4; r++) begin
+      case_count[r] = 0;
+      stream_length[r] = 0;
+      next_entry[r] = 0;
+      send_limit[r] = 0;
+      gap_left[r] = 0;
+    end
+  endtask
+
+  // ONE QUEUE FOR ALL FOUR REQUESTERS
+  // With every requester streaming into one queue, each freed entry goes to the requester in first
+  // place, which keeps it while held, so the commands come from the requesters in turn. The slack
+  // allows for the first fill, when several requests are picked in one cycle and leave in lane order.
+  localparam int CONTENTION_REQUESTS = 40;
+  localparam int CONTENTION_SLACK = 2;
+  bit contention_checks = 0;
+  int contention_channel = -1;
+  int contention_bg = -1;
+  int issued_since [4][4];                    // issues of requester o on the queue since the last of r
+
+  task automatic contention_turn(input int p, input int bg, input int r);
+    for (int other = 0; other < 4; other++) begin
+      if (other == r) continue;
+      issued_since[other][r]++;
+      if (direct_waiting[other][p][bg] > 0 && (issued_since[other][r] > CONTENTION_SLACK || bad_now("contention"))) begin
+        fail($sformatf("pc%02d bank group %0d: rq%0d was issued %0d times while rq%0d waited", p, bg, r,
+                       issued_since[other][r], other));
+      end
+    end
+    foreach (issued_since[r][other]) issued_since[r][other] = 0;
+  endtask
+
+  // BANK COUNT MEETS
+  // Pairs of requests to one bank at a sweep of spacings, so that on every bank of every channel an
+  // issue meets the completion of the one before it. A last request to every bank must still issue.
+  localparam int MEET_SETTLE = 12;
+
+  // Loop bounds of the case builders are variables, so that the simulator keeps the loops rolled
+  int meet_spacing_last = 10;
+  int bank_ids = 16;
+  int contention_requests = CONTENTION_REQUESTS;
+
+  task automatic meet_cases();
+    for (int r = 0; r < 4; r++) begin
+      for (int bank_id = 0; bank_id < bank_ids; bank_id++) begin
+        for (int spacing = 0; spacing <= meet_spacing_last; spacing++) begin
+          for (int k = 0; k < 4; k++) case_add(r, r + 4 * k, bank_id, (k == 0) ? MEET_SETTLE : 0);
+          for (int k = 0; k < 4; k++) case_add(r, r + 4 * k, bank_id, (k == 0) ? spacing : 0);
+        end
+      end
+      for (int bank_id = 0; bank_id < bank_ids; bank_id++) begin
+        for (int k = 0; k < 4; k++) case_add(r, r + 4 * k, bank_id, 0);
+      end
+    end
+  endtask
+
+  // REWRITER SWAPS
+  // Idle channels carry the score that their status gives, channel 0 the lowest, and the rewriter
+  // visits windows from the reset contents. The masks are read back over the ring once the rewriter
+  // is off. The first visits after the core reset are left out, because the rewriter stays off until
+  // the ring values have reached the core.
+  localparam int REWRITE_FIRST = 4;
+  localparam int REWRITE_WINDOWS = 8;
+  localparam int HYSTERESIS_RESET = 16;
+  int rewrite_score [16];
+
+  function automatic logic [15:0] swapped_mask(input int window);
+    logic [15:0] mask;
+    int worst;
+    int best;
+    mask = reset_mask(window);
+    worst = -1;
+    best = -1;
+    for (int c = 0; c < 16; c++) begin
+      if (mask[c]) begin
+        if (worst < 0 || rewrite_score[c] > rewrite_score[worst]) worst = c;
+      end else if (best < 0 || rewrite_score[c] < rewrite_score[best]) begin
+        best = c;
+      end
+    end
+    if (rewrite_score[worst] > rewrite_score[best] + HYSTERESIS_RESET) begin
+      mask[worst] = 1'b0;
+      mask[best] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  task automatic ring_frame(input logic [7:0] first, input logic [7:0] address, input logic [7:0] data,
+                            input logic [7:0] returned, input int spacing);
+    ring_idle(4);
+    ring_byte(first, {first[7:6], 6'h3f}, 1'b1);
+    ring_idle(spacing);
+    ring_byte(address, address, 1'b1);
+    ring_idle(spacing);
+    ring_byte(data, returned, 1'b1);
+    if (first[7:6] == 2'b01) config_written(first, address, data);
+    ring_idle(spacing);
+    ring_byte(8'h00, 8'h01, 1'b1);
+    ring_idle(RING_DEPTH + 2);
+  endtask
+
+  task automatic rewriter_swaps();
+    logic [15:0] expected;
+    logic [7:0]  returned;
+    int window;
+    for (int c = 0; c < 16; c++) begin
+      rewrite_score[c] = (c == 0) ? 0 : 4 + $urandom_range(56);
+      occupancy[c] <= 8'(4 * rewrite_score[c]);
+      throttle[c] <= '0;
+    end
+    core_reset(CORE_RESET_MIN);
+    wait_started();
+    while (core_edge < core_release + 64 * (REWRITE_FIRST + REWRITE_WINDOWS) + 16) @(posedge clk_core);
+    ring_frame(8'h40, 8'h08, 8'h00, 8'h00, 0);
+    ring_idle(20);
+    for (int k = 0; k < REWRITE_WINDOWS; k++) begin
+      window = REWRITE_FIRST + k;
+      expected = swapped_mask(window);
+      if (k == 2 && bad_now("rewrite")) expected[0] = !expected[0];
+      for (int half = 0; half < 2; half++) begin
+        returned = half ? expected[15:8] : expected[7:0];
+        ring_frame(8'h80, 8'(8'h40 + 2 * window + half), 8'($urandom()), returned, 12);
+      end
+    end
+  endtask
+
+  task automatic test_corners();
+    int queue_channel [2] = '{6, 13};
+    int queue_bg [2] = '{2, 1};
+    cases_clear();
+    for (int round = 0; round < 2; round++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int i = 0; i < contention_requests; i++) case_add(r, queue_channel[round], 4 * queue_bg[round] + i % 4, 0);
+      end
+    end
+    meet_cases();
+    for (int r = 0; r < 4; r++) gap_left[r] = entry(r, 0)[159:152];
+    controllers(100, 2, 8);
+    rec_ready <= 4'hf;
+    start(CORE_RESET_MIN, CFG_RESET_MIN);
+    drive_enable = 1;
+
+    for (int round = 0; round < 2; round++) begin
+      contention_channel = queue_channel[round];
+      contention_bg = queue_bg[round];
+      foreach (issued_since[r, other]) issued_since[r][other] = 0;
+      contention_checks = 1;
+      send_each(CONTENTION_REQUESTS);
+      wait_drained(3000);
+      contention_checks = 0;
+    end
+
+    controllers(100, 2, 2);
+    send_all();
+    wait_drained(12000);
+
+    controllers(90, 2, 20);
+    rewriter_swaps();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
@@ -1771,6 +1966,7 @@ module hlb_tb;
       "divider": test_divider();
       "tags": test_tags();
       "scores": test_scores();
+      "corners": test_corners();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(20);
