@@ -1139,6 +1139,10 @@ the model. Its runs are:
   of the same window
 - divider phases, all eight divided clocks in phase after reset and after
   leaving scan from random chain contents
+- corners, four requesters streaming into one queue and served in turn,
+  requests to every bank of every channel at spacings where an issue meets the
+  completion before it, and the rewriter's swaps read back over the ring
+  against scores set by the status
 
 Its nine runs (``workload``, ``burst``, ``cpl_burst``, ``reset_core``,
 ``reset_cfg``, ``reset_min``, ``cmd_hold``, ``config`` and ``divider``) all pass
@@ -1169,6 +1173,13 @@ other depths.
        banks, bank awareness off, a long-held command register, random traffic
        with resets, against a reference queue model
      - passes
+   * - partition ports, depth 5
+     - a lone request into every queue at both core phases, random traffic and
+       completion bursts with both lanes ready, lanes that stall, against the
+       lane round robin, the lanes' rate, the issue edge, the strobe timing,
+       credits, records and idle scores
+     - passes in the sign-off tool's bench check as an extra bench of
+       ``hlb_chan``
 
 Two small Murphi models check the completion and credit protocol, with core
 resets and the controllers' reset, and the steering pipeline at depth 3 with
