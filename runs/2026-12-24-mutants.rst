@@ -100,17 +100,17 @@ Survivors
      - ``hlb_steer_loop.sv:64``
      - the first place is never held
      - ``corners``, one-queue contention
-     - not yet judged
+     - caught (local run)
    * - top 91
      - ``hlb_occupancy.sv:42``, ``u_chan3`` pc12
      - an issue and a completion that meet on a bank lower its count
      - ``corners``, bank meets
-     - not yet judged
+     - caught (local run)
    * - top 22
      - ``hlb_window_rewriter.sv:96``
      - the outsider search starts at the wrong channel, so a lower outsider can be passed over
      - ``corners``, rewriter swaps
-     - not yet judged
+     - caught (local run)
    * - top 109
      - ``hlb_lane_out.sv:82``, ``u_chan3``
      - the lane pointer returns to channel 1 after every cycle without a take
@@ -163,22 +163,33 @@ Open
 ----
 
 The top's ``--only bench,mutants`` run with the ``corners`` run was started but had not reached the
-shared sign-off lock when this record was written, so the top's figures after the change and the
-verdicts of top 107, 91 and 22 are not measured. Coverage (``--only coverage``) was not rerun on
-either level.
+shared sign-off lock when this record was written, so the sign-off tool has not judged the top
+after the change. The verdicts marked "local run" come from the bench built against the mutated
+top that the tool wrote in its run before the change, with each mutant switched on by its number:
+
+::
+
+  107   pc06 bank group 2: rq3 was issued 3 times while rq0 waited
+  91    requests still waiting after 12000 core cycles: rq0 25 rq1 0 rq2 0 rq3 0
+  22    cfg_out_data 70, expected 71 (byte 2 of a frame after 01 bf 48)
+  109, 23, 95 and no mutant: BENCH PASS
+
+Coverage (``--only coverage``) was not rerun on either level. The partition's figures below were
+taken before the ``corners`` run was added, so that run has not been through the partition's
+mutant check either.
 
 Figures
 -------
 
-============  ===========================  ===========================
+============  ===========================  ===========================================================
 Level         before (bc92759)             after
-============  ===========================  ===========================
+============  ===========================  ===========================================================
 hlb_chan      27 of 30, control 16 of 20   27 of 30, control 19 of 20
-hlb_top       28 of 30, control 16 of 20   not measured
-============  ===========================  ===========================
+hlb_top       28 of 30, control 16 of 20   not measured by the tool (local: 29 of 30, control 18 of 20)
+============  ===========================  ===========================================================
 
 The partition's figures after the change are from ``signoff run signoff/hlb_chan.toml --only
-bench,mutants`` at commit 5610815 (bench 15 of 15 runs passed, 63 s; mutants 190 s). That bench had
+bench,mutants`` at commit 5610815 (bench 15 of 15 items passed, 63 s; mutants 190 s). That bench had
 eleven top-level runs and the partition bench. The tool notes that the design's own bench alone
 catches 90% of all and 80% of control mutants, which is what binds at a release, because an extra
 bench does not count there.
