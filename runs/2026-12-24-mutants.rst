@@ -100,17 +100,17 @@ Survivors
      - ``hlb_steer_loop.sv:64``
      - the first place is never held
      - ``corners``, one-queue contention
-     - caught (local run)
+     - caught
    * - top 91
      - ``hlb_occupancy.sv:42``, ``u_chan3`` pc12
      - an issue and a completion that meet on a bank lower its count
      - ``corners``, bank meets
-     - caught (local run)
+     - caught
    * - top 22
      - ``hlb_window_rewriter.sv:96``
      - the outsider search starts at the wrong channel, so a lower outsider can be passed over
      - ``corners``, rewriter swaps
-     - caught (local run)
+     - caught
    * - top 109
      - ``hlb_lane_out.sv:82``, ``u_chan3``
      - the lane pointer returns to channel 1 after every cycle without a take
@@ -159,20 +159,21 @@ from tags issued again, was tried in the ``tags`` run and failed on the unmutate
 channel whose commands have all been issued frees tags that no issue shows. It was removed rather
 than kept in that state. The partition bench catches the same pointer logic at its own level.
 
-Open
-----
+Top after the change
+--------------------
 
-The top's ``--only bench,mutants`` run with the ``corners`` run was started but had not reached the
-shared sign-off lock when this record was written, so the sign-off tool has not judged the top
-after the change. The verdicts marked "local run" come from the bench built against the mutated
-top that the tool wrote in its run before the change, with each mutant switched on by its number:
+The top's ``signoff run signoff/hlb_top.toml --only bench,mutants`` at commit 444eaa6 passed the
+bench (16 of 16 items, 68 s) and caught 107, 91 and 22 (mutants 654 s). Before it, the bench
+built against the mutated top of the earlier run showed the same three failures:
 
 ::
 
   107   pc06 bank group 2: rq3 was issued 3 times while rq0 waited
   91    requests still waiting after 12000 core cycles: rq0 25 rq1 0 rq2 0 rq3 0
   22    cfg_out_data 70, expected 71 (byte 2 of a frame after 01 bf 48)
-  109, 23, 95 and no mutant: BENCH PASS
+
+Open
+----
 
 Coverage (``--only coverage``) was not rerun on either level. The partition's figures below were
 taken before the ``corners`` run was added, so that run has not been through the partition's
@@ -185,7 +186,7 @@ Figures
 Level         before (bc92759)             after
 ============  ===========================  ===========================================================
 hlb_chan      27 of 30, control 16 of 20   27 of 30, control 19 of 20
-hlb_top       28 of 30, control 16 of 20   not measured by the tool (local: 29 of 30, control 18 of 20)
+hlb_top       28 of 30, control 16 of 20   29 of 30, control 18 of 20
 ============  ===========================  ===========================================================
 
 The partition's figures after the change are from ``signoff run signoff/hlb_chan.toml --only
