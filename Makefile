@@ -205,6 +205,7 @@ targets:
 unit-benches:
 	tests/steer/run.sh +seed=1
 	tests/bgq/run.sh
+	tests/chan/run.sh
 	bash tests/floorplan_check_bad.sh
 	bash tests/targets/run.sh
 	bash tests/gds/run.sh

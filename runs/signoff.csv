@@ -1,19 +1,19 @@
 name,figure,value
 hlb_chan,bench_cycles,1621
 hlb_chan,bench_requests_per_cycle,4
-hlb_chan,cell_area_um2,14437.4
+hlb_chan,cell_area_um2,13698.3
 hlb_chan,core_area_um2,17658.4
 hlb_chan,die_area_um2,17658.4
 hlb_chan,excepted_endpoints,3308
 hlb_chan,exceptions,17
-hlb_chan,hold_slack_ns,0.002716
+hlb_chan,hold_slack_ns,0.003794
 hlb_chan,max_delays_ns,17.952
 hlb_chan,period_ns,0.952
-hlb_chan,power_mw,12.9681
-hlb_chan,setup_slack_ns,0.016324
+hlb_chan,power_mw,13.0283
+hlb_chan,setup_slack_ns,0.008413
 hlb_chan,synth_cells,56809
 hlb_chan,timed_endpoints,86598
-hlb_chan,wire_length_um,607318
+hlb_chan,wire_length_um,633829
 hlb_top,bench_cycles,1621
 hlb_top,bench_requests_per_cycle,4
 hlb_top,cell_area_um2,9724.86
