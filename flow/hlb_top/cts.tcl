@@ -145,35 +145,34 @@ if {[llength $delay_stages]} {
   set_dont_touch $delay_stages
 }
 
-# CORE RESET SYNCHRONIZER AHEAD OF THE DELAY
+# CORE RESET SYNCHRONIZER ONE LEVEL UP
 # The synchronizer's output reaches 3,600 reset pins over the whole top through a long buffer
-# chain, and with its flops on a delayed branch the farthest pins missed recovery at SS by 23 ps.
-# Its flops take their clock from the trunk, ahead of the delay stages, on a buffer of their own.
-# Removal has hundreds of picoseconds to spare on the same chain.
-if {[llength $delay_stages]} {
-  set block [ord::get_db_block]
-  set trunk_net [[[$block findInst [get_full_name [lindex $delay_stages 0]]] findITerm A] getNet]
-  while {[string match top_clock_delay* [[[$trunk_net getFirstOutput] getInst] getName]]} {
-    set trunk_net [[[[$trunk_net getFirstOutput] getInst] findITerm A] getNet]
+# chain, and the farthest pins missed recovery at SS by 23 ps. Its two flops leave their leaf and
+# take a buffer of their own from the net that feeds that leaf, which clocks them about one leaf
+# delay (30 to 40 ps) ahead of the registers around them. That stays inside the skew target, and
+# removal has hundreds of picoseconds to spare on the same chain.
+set block [ord::get_db_block]
+set sync_flops {}
+foreach cell [get_cells {u_core_reset_sync.stage*}] {
+  if {[string match DFF* [get_property $cell ref_name]]} {
+    lappend sync_flops [get_full_name $cell]
   }
-  set sync_clocks {}
-  foreach cell [get_cells {u_core_reset_sync.stage*}] {
-    if {[string match DFF* [get_property $cell ref_name]]} {
-      lappend sync_clocks [get_pins [get_full_name $cell]/CLK]
-    }
-  }
-  if {[llength $sync_clocks] != 2} {
-    error "reset synchronizer clock: expected two flops, found [llength $sync_clocks]"
-  }
-  set sync_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sync_clocks \
-    -buffer_name reset_sync_clock -net_name reset_sync_clock]
-  set sync_inst [$block findInst [get_full_name $sync_buffer]]
-  set sync_input [$sync_inst findITerm A]
-  $sync_input disconnect
-  $sync_input connect $trunk_net
-  set_dont_touch $sync_buffer
-  puts "reset synchronizer clock: [llength $sync_clocks] flops on [$sync_inst getName] from [$trunk_net getName]"
 }
+if {[llength $sync_flops] != 2} {
+  error "reset synchronizer clock: expected two flops, found [llength $sync_flops]"
+}
+set sync_clocks [lmap name $sync_flops { get_pins $name/CLK }]
+set leaf_net [[[$block findInst [lindex $sync_flops 0]] findITerm CLK] getNet]
+set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+set feed_net [[$leaf_buffer findITerm A] getNet]
+set sync_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sync_clocks \
+  -buffer_name reset_sync_clock -net_name reset_sync_clock]
+set sync_inst [$block findInst [get_full_name $sync_buffer]]
+set sync_input [$sync_inst findITerm A]
+$sync_input disconnect
+$sync_input connect $feed_net
+set_dont_touch $sync_buffer
+puts "reset synchronizer clock: [llength $sync_clocks] flops on [$sync_inst getName] from [$feed_net getName], the feed of [$leaf_buffer getName]"
 
 # REGISTER FILE CLOCKS BACK ON THE TREE
 # Each register file clock pin takes 25 fF, as much as 40 flops. Hung straight on a leaf, they
