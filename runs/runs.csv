@@ -36,3 +36,8 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-23 floorplan 62 attempt 3a,hlb_top,global route,bc92759 with the attempt's floorplan,-305.9,-108295,not run,12502,not run,98611,60350,diagnostic: band supply via stacks deleted
 2026-12-23 floorplan 62 attempt 4,hlb_top,placement,bc92759 with the attempt's floorplan,not read,not read,not run,not run,not run,98611,not read,55% screen over the band centre; not legalized (DPL-0038)
 2026-12-23 floorplan corridor attempt 5,hlb_top,global route,bc92759 with the attempt's floorplan,-293.7,-24574,not run,43760,not run,98611,not read,no channel and a 28.85 um band (43.4%); corridor overflows
+2026-12-23 baseline partition,hlb_chan,sign-off (full),bc92759,16.3,0,2.7,not read,0,14437,83943,SIGNOFF PASS on the closure-pass layout rebuilt from an empty build
+2026-12-23 baseline top,hlb_top,sign-off (full),bc92759,15.1,0,14.7,not read,0,not read,68052,SIGNOFF FAIL: stale record figure (cell area); outline goal open
+2026-12-23 integration partition,hlb_chan,sign-off (full),201cea0,8.4,0,3.8,not read,0,13698,73721,SIGNOFF PASS; chains along the tree; divided trees balanced
+2026-12-23 integration top trunk tap,hlb_top,sign-off (28 groups),201cea0,not read,0,not read,not read,0,not read,not read,VSS drop 1.543% failed; stopped before the clock audits
+2026-12-23 integration top,hlb_top,sign-off (routing slack ir electrical),139c158,not read,0,not read,not read,0,not read,69083,45 of 45 slack items; IR 1.120% and 1.430%; routing clean
