@@ -177,9 +177,11 @@ routed-checks: gds
 # Every check of each level, the partition first since the top reads its verdict, one run at a time;
 # then flat timing, the clock trees, the gate-level runs and the targets. Every step runs, and any
 # failure fails.
+# SIGNOFF_FLAGS passes --record (renews runs/signoff.csv) or --release (the release bars) to both runs.
+SIGNOFF_FLAGS ?=
 signoff-runs: gds
 	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; exit $$status
 
 signoff:

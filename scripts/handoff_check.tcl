@@ -188,40 +188,16 @@ if {$design_line ne "*DESIGN \"$level\""} {
 if {[catch {read_spef $spef} message]} {
   fail "${level}_$corner.spef does not read: $message"
 }
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation]
-if {[llength $counts] != 4} {
-  fail "the parasitic annotation report has no count of unannotated drivers"
+source scripts/unannotated.tcl
+if {[catch {unannotated_drivers} annotation]} {
+  fail $annotation
 }
-set missing {}
-foreach line [split $annotation "\n"] {
-  set words [split [string trim $line]]
-  if {[llength $words] != 1 || [lindex $words 0] eq "" || [string match Found* $line]} continue
-  set pin [get_pins -quiet [lindex $words 0]]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet [lindex $words 0]]
-  }
-  if {![llength $pin]} {
-    lappend missing "[lindex $words 0] (not found)"
-    continue
-  }
-  if {[get_property $pin is_port]} {
-    set loads [lrange [get_fanout -from $pin -pin_levels 1] 1 end]
-  } else {
-    set driver [get_property $pin instance]
-    if {[string match TIE* [get_property $driver ref_name]]} continue
-    set loads [lmap load [get_fanout -from $pin -pin_levels 1] {
-      expr {[get_property $load is_port] || [get_property $load instance] ne $driver ? $load : [continue]}
-    }]
-  }
-  if {![llength $loads]} continue
-  lappend missing [get_full_name $pin]
-}
+lassign $annotation missing listed unloaded tied
 if {[llength $missing]} {
   fail "[llength $missing] driven nets lack parasitics in ${level}_$corner.spef, such as [join [lrange $missing 0 4] {, }]"
 }
 puts "handoff $level $corner: parasitics read, every driven net annotated\
-  ([lindex $counts 1] and [lindex $counts 3] drivers without a load or on a tie cell)"
+  ($unloaded and $tied drivers without a load or on a tie cell)"
 
 # MODE CONSTRAINTS
 # Each mode's constraints must read on the linked netlist and define the clocks of that mode.

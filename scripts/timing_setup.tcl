@@ -128,39 +128,13 @@ foreach {spef path} $spef_files {
 }
 
 # A driver without parasitics is allowed only where nothing reads its net or it is a tie cell.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation]
-if {[llength $counts] != 4} {
-  stop_session inputs "the parasitic annotation report has no count of unannotated drivers"
+source scripts/unannotated.tcl
+if {[catch {unannotated_drivers} annotation]} {
+  stop_session inputs $annotation
 }
-set listed 0
-set missing {}
-foreach line [split $annotation "\n"] {
-  set words [split [string trim $line]]
-  if {[llength $words] != 1 || [lindex $words 0] eq ""} continue
-  incr listed
-  set pin [get_pins -quiet [lindex $words 0]]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet [lindex $words 0]]
-  }
-  if {![llength $pin]} {
-    lappend missing "[lindex $words 0] (not found)"
-    continue
-  }
-  if {[get_property $pin is_port]} {
-    set loads [lrange [get_fanout -from $pin -pin_levels 1] 1 end]
-  } else {
-    set driver [get_property $pin instance]
-    if {[string match TIE* [get_property $driver ref_name]]} continue
-    set loads [lmap load [get_fanout -from $pin -pin_levels 1] {
-      expr {[get_property $load is_port] || [get_property $load instance] ne $driver ? $load : [continue]}
-    }]
-  }
-  if {![llength $loads]} continue
-  lappend missing [get_full_name $pin]
-}
-if {$listed != [lindex $counts 1] + [lindex $counts 3]} {
-  stop_session inputs "the parasitic annotation report lists $listed drivers, not [lindex $counts 1] and [lindex $counts 3]"
+lassign $annotation missing listed unloaded tied
+if {$listed != $unloaded + $tied} {
+  stop_session inputs "the parasitic annotation report lists $listed drivers, not $unloaded and $tied"
 }
 if {[llength $missing]} {
   stop_session inputs "[llength $missing] driven nets lack parasitics, such as [join [lrange $missing 0 4] {, }]"
