@@ -32,7 +32,7 @@ FLAT_SPEF_hlb_top_slow ?= $(FLAT_DIR)/own/hlb_top.spef
 FLAT_SPEF_hlb_top_fast ?= $(FLAT_DIR)/own/hlb_top.spef
 FLAT_SOURCE_TEXT ?= build/LEVEL/$(FLAT_STAGE).def of both levels with parasitics by $(FLAT_PARASITICS)
 endif
-FLAT_SCRIPTS = scripts/timing_setup.tcl scripts/flat_constraints.tcl constraints/hlb_top_func.sdc \
+FLAT_SCRIPTS = scripts/timing_setup.tcl scripts/unannotated.tcl scripts/flat_constraints.tcl constraints/hlb_top_func.sdc \
   constraints/hlb_top_shift.sdc constraints/hlb_chan_func.sdc constraints/hlb_chan_shift.sdc
 
 $(FLAT_DIR)/own/%.v $(FLAT_DIR)/own/%.spef: build/%/$(FLAT_STAGE).def scripts/level_parasitics.tcl

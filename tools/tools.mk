@@ -122,7 +122,7 @@ EXTRACTION_OWN_hlb_top = build/hlb_top/eco.spef
 EXTRACTION_SESSIONS = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
 
 define extraction_session
-$(EXTRACTION_DIR)/$(1)-$(2)-$(3).csv: scripts/extraction_slacks.tcl scripts/timing_setup.tcl $(EXTRACTION_OWN_$(1)) \
+$(EXTRACTION_DIR)/$(1)-$(2)-$(3).csv: scripts/extraction_slacks.tcl scripts/timing_setup.tcl scripts/unannotated.tcl $(EXTRACTION_OWN_$(1)) \
   $(EXTRACTION_SIGNOFF_$(1))/layout/final.v $(EXTRACTION_SIGNOFF_$(1))/parasitics/$(if $(filter slow,$(3)),SS,FF).spef
 	@mkdir -p $(EXTRACTION_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$(EXTRACTION_DIR)/out \
