@@ -1364,6 +1364,20 @@ def check_scan(placed, library, level):
 
 
 # MAIN
+def read_library(paths):
+    """The cells and macros of the LEFs, and what could not be read of them."""
+    problems = []
+    library = Library()
+    for path in paths:
+        try:
+            library.read(path)
+        except InputError as error:
+            problems.append(str(error))
+        except (ValueError, IndexError):
+            problems.append(f"{path}: a CLASS, SIZE, WIDTH, RECT or PIN statement cannot be read")
+    return library, problems + library.problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
@@ -1386,16 +1400,7 @@ def main():
         return 1
 
     # Inputs
-    problems = []
-    library = Library()
-    for path in args.lef:
-        try:
-            library.read(path)
-        except InputError as error:
-            problems.append(str(error))
-        except (ValueError, IndexError):
-            problems.append(f"{path}: a CLASS, SIZE, WIDTH, RECT or PIN statement cannot be read")
-    problems += library.problems
+    library, problems = read_library(args.lef)
     designs = {}
     wire_layers = {"M7"} if args.routed else set()
     inputs = (("floorplan", args.floorplan_def, False, set()), ("layout", args.layout_def, True, wire_layers))

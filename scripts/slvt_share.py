@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-from floorplan_check import Check, Design, InputError, Library, listed, read_pending
+from floorplan_check import Check, Design, InputError, listed, read_library, read_pending
 
 # TARGETS
 SLVT_MAX = 0.32
@@ -67,16 +67,7 @@ def main():
         return 1
 
     # Inputs
-    problems = []
-    library = Library()
-    for path in args.lef:
-        try:
-            library.read(path)
-        except InputError as error:
-            problems.append(str(error))
-        except (ValueError, IndexError):
-            problems.append(f"{path}: a CLASS, SIZE, WIDTH, RECT or PIN statement cannot be read")
-    problems += library.problems
+    library, problems = read_library(args.lef)
     counts = {}
     for level, path in (("hlb_chan", args.chan_def), ("hlb_top", args.top_def)):
         try:
