@@ -547,6 +547,7 @@ module hlb_tb;
   logic [15:0] shown_ready = '0;
   logic [71:0] shown_cmd [16];
   int          credit_bound_errors = 0;
+  longint      handshake_edge [16];
 
   for (genvar q = 0; q < 4; q++) begin : g_monitor
     always @(posedge ctl_div2[q] or negedge ctl_rst_n[q]) begin
@@ -569,6 +570,7 @@ module hlb_tb;
     if (held && (!(cmd_valid[p] && cmd[p] == shown_cmd[p]) || bad_now("held"))) begin
       fail($sformatf("pc%02d dropped or changed command %018h before it was accepted", p, shown_cmd[p]));
     end
+    if (cmd_valid[p] && cmd_ready[p]) handshake_edge[p] = core_edge;
     if (cmd_valid[p] && !held) command_issued(p, q, core_edge - 2);
     if (cpl_valid[p]) completion_captured(p);
     shown_valid[p] <= cmd_valid[p];
@@ -1911,6 +1913,57 @@ module hlb_tb;
     end
   endtask
 
+  // CREDIT RETURN TO READY
+  // One channel per partition takes no command until rq0 has filled its queue and stalled, so rq0's
+  // ready is low. When the channel accepts the held command on clk_div2 edge A, the command register
+  // loads the next one and frees an entry. The credit pulse starts at A, the top registers it at A + 1
+  // and counts it in that cycle, R3 may use it in the next one and pops the skid queue at A + 3, and
+  // the registered ready is sampled high at A + 4. A credit counted a cycle late gives A + 5.
+  localparam int CREDIT_STALL_REQUESTS = 16;
+  localparam int CREDIT_TO_READY = 4;
+  int credit_channels [4] = '{1, 6, 11, 12};
+
+  task automatic credit_return();
+    int p;
+    int waited;
+    longint handshake;
+    longint ready_rise;
+    int expected;
+    for (int k = 0; k < 4; k++) begin
+      p = credit_channels[k];
+      for (int i = 0; i < CREDIT_STALL_REQUESTS; i++) case_add(0, p, 4 * (k % 4) + i % 4, 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      p = credit_channels[k];
+      ready_percent[p] <= 0;
+      core_cycles(8);
+      send(0, CREDIT_STALL_REQUESTS);
+      core_cycles(120);
+      if (req_ready[0]) fail($sformatf("rq0 ready still high with pc%02d full and not ready", p));
+
+      handshake_edge[p] = -1;
+      ready_percent[p] <= 100;
+      waited = 0;
+      while (handshake_edge[p] < 0 && waited < 40) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      handshake = handshake_edge[p];
+      ready_rise = -1;
+      while (ready_rise < 0 && waited < 80) begin
+        @(posedge clk_core);
+        waited++;
+        if (req_ready[0]) ready_rise = core_edge;
+      end
+      expected = CREDIT_TO_READY + (bad_now("credit_return") ? 1 : 0);
+      if (handshake < 0 || ready_rise < 0 || ready_rise - handshake != expected) begin
+        fail($sformatf("pc%02d: rq0 ready sampled high %0d core edges after the handshake that freed an entry, expected %0d",
+                       p, (handshake < 0 || ready_rise < 0) ? -1 : ready_rise - handshake, expected));
+      end
+      wait_drained(600);
+    end
+  endtask
+
   task automatic test_corners();
     int queue_channel [2] = '{6, 13};
     int queue_bg [2] = '{2, 1};
@@ -1940,6 +1993,9 @@ module hlb_tb;
     controllers(100, 2, 2);
     send_all();
     wait_drained(12000);
+
+    controllers(100, 2, 8);
+    credit_return();
 
     controllers(90, 2, 20);
     rewriter_swaps();
