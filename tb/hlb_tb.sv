@@ -548,6 +548,7 @@ module hlb_tb;
   logic [71:0] shown_cmd [16];
   int          credit_bound_errors = 0;
   longint      handshake_edge [16];
+  longint      release_edge [4][STREAM_MAX];
 
   for (genvar q = 0; q < 4; q++) begin : g_monitor
     always @(posedge ctl_div2[q] or negedge ctl_rst_n[q]) begin
@@ -796,6 +797,7 @@ module hlb_tb;
           fail($sformatf("rq%0d record %016h for entry %0d, expected %016h", r, rec[r], index, expected));
         end
         state[r][index] = RELEASED;
+        release_edge[r][index] = core_edge;
       end
     end
     rec_shown_valid[r] <= rec_valid[r];
@@ -1964,6 +1966,59 @@ module hlb_tb;
     end
   endtask
 
+  // COMPLETION LANE ORDER
+  // A lone completion on local channel 1 of the last partition leaves its lane pointer on channel 2,
+  // where it stays through idle cycles. Then each channel of that partition completes a command of
+  // its own requester on one clk_div2 edge. Round robin from channel 2, lane 0 first, puts channels 2
+  // and 0 on lane 0 and channels 3 and 1 on lane 1, in that order, so rq2 must release before rq0
+  // and rq3 before rq1. The requesters have nothing else outstanding.
+  localparam int LANE_PARTITION = 3;
+  localparam int LANE_WARM_CHANNEL = 1;
+
+  task automatic lane_order();
+    int base;
+    longint capture;
+    int first;
+    int second;
+    int index [4];
+    base = 4 * LANE_PARTITION;
+    case_add(LANE_WARM_CHANNEL, base + LANE_WARM_CHANNEL, 0, 0);
+    send(LANE_WARM_CHANNEL, 1);
+    wait_drained(400);
+    core_cycles(20);
+
+    hold <= 16'hffff;
+    for (int r = 0; r < 4; r++) begin
+      index[r] = case_count[r];
+      case_add(r, base + r, 4 * r + 1, 0);
+      send(r, 1);
+    end
+    for (int r = 0; r < 4; r++) wait_issued(r, index[r] + 1, 200);
+    core_cycles(40);
+    foreach (capture_edge[p]) capture_edge[p] = -1;
+    @(posedge ctl_div2[LANE_PARTITION]);
+    #(core_period / 4.0);
+    hold <= '0;
+    wait_drained(400);
+
+    capture = capture_edge[base];
+    for (int c = 1; c < 4; c++) begin
+      if (capture_edge[base + c] != capture) begin
+        fail($sformatf("pc%02d completion captured at core edge %0d, expected %0d with pc%02d", base + c,
+                       capture_edge[base + c], capture, base));
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      first = (LANE_WARM_CHANNEL + 1 + lane) % 4;
+      second = (LANE_WARM_CHANNEL + 3 + lane) % 4;
+      if (release_edge[first][index[first]] >= release_edge[second][index[second]] || (lane == 1 && bad_now("lane_order"))) begin
+        fail($sformatf("lane %0d of partition %0d: rq%0d released at core edge %0d, not before rq%0d at %0d",
+                       lane, LANE_PARTITION, first, release_edge[first][index[first]], second,
+                       release_edge[second][index[second]]));
+      end
+    end
+  endtask
+
   task automatic test_corners();
     int queue_channel [2] = '{6, 13};
     int queue_bg [2] = '{2, 1};
@@ -1996,6 +2051,7 @@ module hlb_tb;
 
     controllers(100, 2, 8);
     credit_return();
+    lane_order();
 
     controllers(90, 2, 20);
     rewriter_swaps();
