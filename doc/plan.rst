@@ -1269,8 +1269,11 @@ the model. Its runs are:
   leaving scan from random chain contents
 - corners, four requesters streaming into one queue and served in turn,
   requests to every bank of every channel at spacings where an issue meets the
-  completion before it, and the rewriter's swaps read back over the ring
-  against scores set by the status
+  completion before it, the rewriter's swaps read back over the ring
+  against scores set by the status, the edge on which a returned credit
+  reopens a stalled requester's ready (four cycles after the controller
+  handshake that frees the entry), and the order of one partition's
+  completion lanes, seen as the order of release at four requesters
 
 Its nine runs (``workload``, ``burst``, ``cpl_burst``, ``reset_core``,
 ``reset_cfg``, ``reset_min``, ``cmd_hold``, ``config`` and ``divider``) all pass
