@@ -548,7 +548,7 @@ module hlb_tb;
   logic [71:0] shown_cmd [16];
   int          credit_bound_errors = 0;
   longint      handshake_edge [16];
-  longint      release_edge [4][STREAM_MAX];
+  longint      released_at [4][STREAM_MAX];
 
   for (genvar q = 0; q < 4; q++) begin : g_monitor
     always @(posedge ctl_div2[q] or negedge ctl_rst_n[q]) begin
@@ -797,7 +797,7 @@ module hlb_tb;
           fail($sformatf("rq%0d record %016h for entry %0d, expected %016h", r, rec[r], index, expected));
         end
         state[r][index] = RELEASED;
-        release_edge[r][index] = core_edge;
+        released_at[r][index] = core_edge;
       end
     end
     rec_shown_valid[r] <= rec_valid[r];
@@ -2011,10 +2011,10 @@ module hlb_tb;
     for (int lane = 0; lane < 2; lane++) begin
       first = (LANE_WARM_CHANNEL + 1 + lane) % 4;
       second = (LANE_WARM_CHANNEL + 3 + lane) % 4;
-      if (release_edge[first][index[first]] >= release_edge[second][index[second]] || (lane == 1 && bad_now("lane_order"))) begin
+      if (released_at[first][index[first]] >= released_at[second][index[second]] || (lane == 1 && bad_now("lane_order"))) begin
         fail($sformatf("lane %0d of partition %0d: rq%0d released at core edge %0d, not before rq%0d at %0d",
-                       lane, LANE_PARTITION, first, release_edge[first][index[first]], second,
-                       release_edge[second][index[second]]));
+                       lane, LANE_PARTITION, first, released_at[first][index[first]], second,
+                       released_at[second][index[second]]));
       end
     end
   endtask
