@@ -18,7 +18,7 @@ At commit 3bd5a38 the top's run (``build/so-m2-top``) showed the same survivors 
         note: survivor 95 (control): rtl/hlb_cfg_top.sv:261: 'fetch_step == 2'd2' stuck at 1
         note: survivor 109 (control): rtl/hlb_lane_out.sv:82: ... in the logic of u_chan3.u_lane_out.take_any
 
-The partition's run (``build/so-m2-chan``) started after the first two bench commits, so it is the
+The partition's run (``build/so-m2-chan``) started after the bench commits, so it is the
 partition's figure with the new top-bench parts (commit c420b9a). Its survivors are 14, 15, 22 and
 102, the same numbers as in the previous record.
 
