@@ -547,6 +547,8 @@ module hlb_tb;
   logic [15:0] shown_ready = '0;
   logic [71:0] shown_cmd [16];
   int          credit_bound_errors = 0;
+  longint      handshake_edge [16];
+  longint      released_at [4][STREAM_MAX];
 
   for (genvar q = 0; q < 4; q++) begin : g_monitor
     always @(posedge ctl_div2[q] or negedge ctl_rst_n[q]) begin
@@ -569,6 +571,7 @@ module hlb_tb;
     if (held && (!(cmd_valid[p] && cmd[p] == shown_cmd[p]) || bad_now("held"))) begin
       fail($sformatf("pc%02d dropped or changed command %018h before it was accepted", p, shown_cmd[p]));
     end
+    if (cmd_valid[p] && cmd_ready[p]) handshake_edge[p] = core_edge;
     if (cmd_valid[p] && !held) command_issued(p, q, core_edge - 2);
     if (cpl_valid[p]) completion_captured(p);
     shown_valid[p] <= cmd_valid[p];
@@ -794,6 +797,7 @@ module hlb_tb;
           fail($sformatf("rq%0d record %016h for entry %0d, expected %016h", r, rec[r], index, expected));
         end
         state[r][index] = RELEASED;
+        released_at[r][index] = core_edge;
       end
     end
     rec_shown_valid[r] <= rec_valid[r];
@@ -1911,6 +1915,110 @@ module hlb_tb;
     end
   endtask
 
+  // CREDIT RETURN TO READY
+  // One channel per partition takes no command until rq0 has filled its queue and stalled, so rq0's
+  // ready is low. When the channel accepts the held command on clk_div2 edge A, the command register
+  // loads the next one and frees an entry. The credit pulse starts at A, the top registers it at A + 1
+  // and counts it in that cycle, R3 may use it in the next one and pops the skid queue at A + 3, and
+  // the registered ready is sampled high at A + 4. A credit counted a cycle late gives A + 5.
+  localparam int CREDIT_STALL_REQUESTS = 16;
+  localparam int CREDIT_TO_READY = 4;
+  int credit_channels [4] = '{1, 6, 11, 12};
+
+  task automatic credit_return();
+    int p;
+    int waited;
+    longint handshake;
+    longint ready_rise;
+    int expected;
+    for (int k = 0; k < 4; k++) begin
+      p = credit_channels[k];
+      for (int i = 0; i < CREDIT_STALL_REQUESTS; i++) case_add(0, p, 4 * (k % 4) + i % 4, 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      p = credit_channels[k];
+      ready_percent[p] <= 0;
+      core_cycles(8);
+      send(0, CREDIT_STALL_REQUESTS);
+      core_cycles(120);
+      if (req_ready[0]) fail($sformatf("rq0 ready still high with pc%02d full and not ready", p));
+
+      handshake_edge[p] = -1;
+      ready_percent[p] <= 100;
+      waited = 0;
+      while (handshake_edge[p] < 0 && waited < 40) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      handshake = handshake_edge[p];
+      ready_rise = -1;
+      while (ready_rise < 0 && waited < 80) begin
+        @(posedge clk_core);
+        waited++;
+        if (req_ready[0]) ready_rise = core_edge;
+      end
+      expected = CREDIT_TO_READY + (bad_now("credit_return") ? 1 : 0);
+      if (handshake < 0 || ready_rise < 0 || ready_rise - handshake != expected) begin
+        fail($sformatf("pc%02d: rq0 ready sampled high %0d core edges after the handshake that freed an entry, expected %0d",
+                       p, (handshake < 0 || ready_rise < 0) ? -1 : ready_rise - handshake, expected));
+      end
+      wait_drained(600);
+    end
+  endtask
+
+  // COMPLETION LANE ORDER
+  // A lone completion on local channel 1 of the last partition leaves its lane pointer on channel 2,
+  // where it stays through idle cycles. Then each channel of that partition completes a command of
+  // its own requester on one clk_div2 edge. Round robin from channel 2, lane 0 first, puts channels 2
+  // and 0 on lane 0 and channels 3 and 1 on lane 1, in that order, so rq2 must release before rq0
+  // and rq3 before rq1. The requesters have nothing else outstanding.
+  localparam int LANE_PARTITION = 3;
+  localparam int LANE_WARM_CHANNEL = 1;
+
+  task automatic lane_order();
+    int base;
+    longint capture;
+    int first;
+    int second;
+    int index [4];
+    base = 4 * LANE_PARTITION;
+    case_add(LANE_WARM_CHANNEL, base + LANE_WARM_CHANNEL, 0, 0);
+    send(LANE_WARM_CHANNEL, 1);
+    wait_drained(400);
+    core_cycles(20);
+
+    hold <= 16'hffff;
+    for (int r = 0; r < 4; r++) begin
+      index[r] = case_count[r];
+      case_add(r, base + r, 4 * r + 1, 0);
+      send(r, 1);
+    end
+    for (int r = 0; r < 4; r++) wait_issued(r, index[r] + 1, 200);
+    core_cycles(40);
+    foreach (capture_edge[p]) capture_edge[p] = -1;
+    @(posedge ctl_div2[LANE_PARTITION]);
+    #(core_period / 4.0);
+    hold <= '0;
+    wait_drained(400);
+
+    capture = capture_edge[base];
+    for (int c = 1; c < 4; c++) begin
+      if (capture_edge[base + c] != capture) begin
+        fail($sformatf("pc%02d completion captured at core edge %0d, expected %0d with pc%02d", base + c,
+                       capture_edge[base + c], capture, base));
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      first = (LANE_WARM_CHANNEL + 1 + lane) % 4;
+      second = (LANE_WARM_CHANNEL + 3 + lane) % 4;
+      if (released_at[first][index[first]] >= released_at[second][index[second]] || (lane == 1 && bad_now("lane_order"))) begin
+        fail($sformatf("lane %0d of partition %0d: rq%0d released at core edge %0d, not before rq%0d at %0d",
+                       lane, LANE_PARTITION, first, released_at[first][index[first]], second,
+                       released_at[second][index[second]]));
+      end
+    end
+  endtask
+
   task automatic test_corners();
     int queue_channel [2] = '{6, 13};
     int queue_bg [2] = '{2, 1};
@@ -1940,6 +2048,10 @@ module hlb_tb;
     controllers(100, 2, 2);
     send_all();
     wait_drained(12000);
+
+    controllers(100, 2, 8);
+    credit_return();
+    lane_order();
 
     controllers(90, 2, 20);
     rewriter_swaps();
