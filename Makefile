@@ -86,17 +86,38 @@ count: build/hlb_chan/synth.v build/hlb_top/synth.v
 	  hlb_chan=build/hlb_chan/synth.v hlb_top=build/hlb_top/synth.v
 
 # SIGN-OFF
-# Sources only, while the layout stages are not in place. Every level runs, and any failure fails.
-check: synth
-	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff-check-$$level || status=1; \
-	done; exit $$status
+# Sources only, while the layout stages are not in place. One target a level, so that the levels run
+# side by side and beside the layout.
+SIGNOFF_CORES = 3
+check: $(addprefix check-,$(LEVELS))
+$(addprefix check-,$(LEVELS)): check-%: synth
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-check-$*
 
 # CONTINUOUS INTEGRATION
+# The longest chain comes first: the layout of both levels, then the top's routed checks. The rest
+# runs beside it in three jobs (make -j3), each pinned so that no three jobs take more than 15 cores:
+# a layout stage 8, the benches, coverage, proofs and gate-level runs 4 each, a sign-off run 3,
+# and the top's routed checks 7, which only start once the layout is done. Make starts the first
+# ready target in this order, so a layout stage takes the job its predecessor frees.
+ci: build/hlb_top/7_eco.odb gds routed-check-hlb_top check-hlb_top unit-benches placed-checks routed-checks \
+  check-hlb_chan coverage equivalence ci-gate-sim
+
 # The gate-level runs pick their netlists when make reads its files, so they run in a make of
 # their own once the routed netlists exist.
-ci: unit-benches coverage check placed-checks routed-checks equivalence
+ci-gate-sim: build/hlb_chan/6_final.odb build/hlb_top/7_eco.odb
 	$(MAKE) --no-print-directory gate-sim
+
+# Order of the jobs in CI only. The two syntheses take 8 threads each, and so do the layout stages,
+# so the top is synthesized first and the partition's floorplan waits for both. Coverage follows the
+# unit benches and the partition's proof follows coverage, so that no two four-thread jobs meet
+# beside a layout stage.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+build/hlb_chan/synth.inputs: | build/hlb_top/synth.v
+coverage: | unit-benches
+equivalence-hlb_chan: | coverage
+endif
+
+.PHONY: ci-gate-sim $(addprefix check-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) $(addprefix routed-check-,$(LEVELS))
 
 # GDS
 # Each level's GDS from its routed DEF and the kit's cell layouts. The top takes the partition's own GDS in
@@ -149,9 +170,8 @@ PLATFORM_LEF = $(PLATFORM_DIR)/lef
 CHECK_LEFS = --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   --lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef build/hlb_chan/hlb_chan.lef
-placed-checks: place
+placed-checks: place $(addprefix early-placed-,$(LEVELS))
 	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/3_place.def --out build/signoff-early-placed-$$level || status=1; \
 	  $(PYTHON) scripts/floorplan_check.py --level $$level --floorplan-def build/$$level/2_floorplan.def \
 	    --placed-def build/$$level/3_place.def $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	done; \
@@ -161,17 +181,24 @@ placed-checks: place
 	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	exit $$status
 
+# The partition's early check starts as soon as it is placed, beside the rest of its layout.
+$(addprefix early-placed-,$(LEVELS)): early-placed-%: build/%/3_place.odb
+	signoff run signoff/$*.toml --early build/$*/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-early-placed-$*
+
 # EQUIVALENCE
 # Each level's routed netlist against its RTL, with the partitions and register files compared at
 # their pins at the top.
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
 # ROUTED LEVELS
-# Router violations and slack of both routed levels, by the sign-off tool's own checks, in CI.
-routed-checks: gds
-	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only routing,slack --out build/signoff-routed-$$level || status=1; \
-	done; exit $$status
+# Router violations and slack of both routed levels, by the sign-off tool's own checks, in CI. The
+# partition's run goes beside the top's layout. The top's run ends the longest chain and starts once
+# the layout is done, so it takes 7 cores, which leaves two jobs of 4 beside it.
+SIGNOFF_CORES_ROUTED_hlb_chan = $(SIGNOFF_CORES)
+SIGNOFF_CORES_ROUTED_hlb_top = 7
+routed-checks: $(addprefix routed-check-,$(LEVELS))
+$(addprefix routed-check-,$(LEVELS)): routed-check-%: build/%/final.gds
+	signoff run signoff/$*.toml --only routing,slack -j $(SIGNOFF_CORES_ROUTED_$*) --out build/signoff-routed-$*
 
 # FULL SIGN-OFF
 # Every check of each level, the partition first since the top reads its verdict, one run at a time;

@@ -76,14 +76,20 @@ which tool runs each step. `build/` is made on first use.
 
 The test command, which CI runs through `.ci/run`:
 
-    make -j2 ci
+    make -k -j3 ci
 
-Two jobs let the source checks run beside the layout stages. It runs the unit testbenches and the check scripts' bad inputs, the RTL coverage, the sign-off
+It runs the unit testbenches and the check scripts' bad inputs, the RTL coverage, the sign-off
 tool's source checks (lock, design, testbench, mutants) on both levels, the flow at full size
 through detailed routing, the final repair and GDS at both levels, the sign-off tool's early
 check on each placed level, the floorplan, scan and cut checks, the sign-off tool's routing and
 slack checks on both routed levels, the equivalence proofs and the gate-level runs. A router
 violation or a negative slack that `signoff/pending` does not list fails it.
+
+The layout of both levels and then the top's routed checks make the longest chain, and everything
+else runs beside it. Each job's thread count is fixed in the Makefile (a layout stage 8, a sign-off
+run 3, the top's routed checks 7, the benches and proofs 4), so that three jobs never take more
+than the machine's 15 cores and a run repeats exactly. With `-k` a failing check leaves the others
+running.
 
 `make signoff` runs the full sign-off of the partition and then of the top (one at a time), the
 equivalence proofs, flat timing with the clock-pair table (`runs/clock_pairs.csv`), the clock-tree
