@@ -88,33 +88,40 @@ count: build/hlb_chan/synth.v build/hlb_top/synth.v
 # SIGN-OFF
 # Sources only, while the layout stages are not in place. One target a level, so that the levels run
 # side by side and beside the layout.
-SIGNOFF_CORES = 3
+CHECK_CORES_hlb_chan = 3
+CHECK_CORES_hlb_top = 4
 check: $(addprefix check-,$(LEVELS))
 $(addprefix check-,$(LEVELS)): check-%: synth
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-check-$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CHECK_CORES_$*) --out build/signoff-check-$*
 
 # CONTINUOUS INTEGRATION
-# The longest chain comes first: the layout of both levels, then the top's routed checks. The rest
-# runs beside it in three jobs (make -j3), each pinned so that no three jobs take more than 15 cores:
-# a layout stage 8, the benches, coverage, proofs and gate-level runs 4 each, a sign-off run 3,
-# and the top's routed checks 7, which only start once the layout is done. Make starts the first
-# ready target in this order, so a layout stage takes the job its predecessor frees.
-ci: build/hlb_top/7_eco.odb gds routed-check-hlb_top check-hlb_top unit-benches placed-checks routed-checks \
-  check-hlb_chan coverage equivalence ci-gate-sim
+# Three chains of jobs run side by side, with every job's threads pinned so that together they take
+# the 15 cores and no more:
+#   layout (8)  both levels' syntheses and layout stages, then the top's routed checks (7)
+#   first (4)   unit benches, coverage, the top's source checks, the proofs, the gate-level runs
+#   second (3)  the partition's source checks, both early checks, the partition's routed checks
+# Make gives a free job to whichever ready target asks first, so the chains are kept apart by order
+# and not by the job count, and -j5 leaves a job free for every layout stage.
+ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim
 
 # The gate-level runs pick their netlists when make reads its files, so they run in a make of
-# their own once the routed netlists exist.
+# their own once the routed netlists exist, one run at a time.
 ci-gate-sim: build/hlb_chan/6_final.odb build/hlb_top/7_eco.odb
-	$(MAKE) --no-print-directory gate-sim
+	$(MAKE) --no-print-directory -j1 gate-sim
 
-# Order of the jobs in CI only. The two syntheses take 8 threads each, and so do the layout stages,
-# so the top is synthesized first and the partition's floorplan waits for both. Coverage follows the
-# unit benches and the partition's proof follows coverage, so that no two four-thread jobs meet
-# beside a layout stage.
+# The chains' order, in CI only. With -k a failed step stops the rest of its own chain, and the
+# other chains run to the end.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 build/hlb_chan/synth.inputs: | build/hlb_top/synth.v
+build/hlb_chan/views.inputs: | build/hlb_chan/final.gds
 coverage: | unit-benches
-equivalence-hlb_chan: | coverage
+check-hlb_top: | coverage
+equivalence-hlb_chan: | check-hlb_top
+equivalence-hlb_top: | equivalence-hlb_chan
+ci-gate-sim: | equivalence-hlb_top
+early-placed-hlb_chan: | check-hlb_chan
+routed-check-hlb_chan: | early-placed-hlb_chan
+early-placed-hlb_top: | routed-check-hlb_chan
 endif
 
 .PHONY: ci-gate-sim $(addprefix check-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) $(addprefix routed-check-,$(LEVELS))
@@ -181,9 +188,10 @@ placed-checks: place $(addprefix early-placed-,$(LEVELS))
 	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	exit $$status
 
-# The partition's early check starts as soon as it is placed, beside the rest of its layout.
+# The partition's early check can start as soon as it is placed, beside the rest of its layout.
+EARLY_CORES = 3
 $(addprefix early-placed-,$(LEVELS)): early-placed-%: build/%/3_place.odb
-	signoff run signoff/$*.toml --early build/$*/3_place.def -j $(SIGNOFF_CORES) --out build/signoff-early-placed-$*
+	signoff run signoff/$*.toml --early build/$*/3_place.def -j $(EARLY_CORES) --out build/signoff-early-placed-$*
 
 # EQUIVALENCE
 # Each level's routed netlist against its RTL, with the partitions and register files compared at
@@ -193,12 +201,12 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 # ROUTED LEVELS
 # Router violations and slack of both routed levels, by the sign-off tool's own checks, in CI. The
 # partition's run goes beside the top's layout. The top's run ends the longest chain and starts once
-# the layout is done, so it takes 7 cores, which leaves two jobs of 4 beside it.
-SIGNOFF_CORES_ROUTED_hlb_chan = $(SIGNOFF_CORES)
-SIGNOFF_CORES_ROUTED_hlb_top = 7
+# the layout is done, so it takes 7 of the layout's 8 cores.
+ROUTED_CORES_hlb_chan = 3
+ROUTED_CORES_hlb_top = 7
 routed-checks: $(addprefix routed-check-,$(LEVELS))
 $(addprefix routed-check-,$(LEVELS)): routed-check-%: build/%/final.gds
-	signoff run signoff/$*.toml --only routing,slack -j $(SIGNOFF_CORES_ROUTED_$*) --out build/signoff-routed-$*
+	signoff run signoff/$*.toml --only routing,slack -j $(ROUTED_CORES_$*) --out build/signoff-routed-$*
 
 # FULL SIGN-OFF
 # Every check of each level, the partition first since the top reads its verdict, one run at a time;

@@ -76,7 +76,7 @@ which tool runs each step. `build/` is made on first use.
 
 The test command, which CI runs through `.ci/run`:
 
-    make -k -j3 ci
+    make -k -j5 ci
 
 It runs the unit testbenches and the check scripts' bad inputs, the RTL coverage, the sign-off
 tool's source checks (lock, design, testbench, mutants) on both levels, the flow at full size
@@ -85,11 +85,11 @@ check on each placed level, the floorplan, scan and cut checks, the sign-off too
 slack checks on both routed levels, the equivalence proofs and the gate-level runs. A router
 violation or a negative slack that `signoff/pending` does not list fails it.
 
-The layout of both levels and then the top's routed checks make the longest chain, and everything
-else runs beside it. Each job's thread count is fixed in the Makefile (a layout stage 8, a sign-off
-run 3, the top's routed checks 7, the benches and proofs 4), so that three jobs never take more
-than the machine's 15 cores and a run repeats exactly. With `-k` a failing check leaves the others
-running.
+The layout of both levels and then the top's routed checks make the longest chain. The other steps
+run beside it in two more chains, in the order the Makefile's CI section gives. Every step's thread
+count is fixed there (a layout stage 8, the benches and proofs 4, a sign-off run 3, 4 or 7), so that
+the three chains never take more than the machine's 15 cores and a run repeats exactly. With `-k`
+a failed step stops the rest of its chain, while the other chains run on, and the run fails.
 
 `make signoff` runs the full sign-off of the partition and then of the top (one at a time), the
 equivalence proofs, flat timing with the clock-pair table (`runs/clock_pairs.csv`), the clock-tree
