@@ -98,8 +98,9 @@ $(addprefix check-,$(LEVELS)): check-%: synth
 # Three chains of jobs run side by side, with every job's threads pinned so that together they take
 # the 15 cores and no more:
 #   layout (8)  both levels' syntheses and layout stages, then the top's routed checks (7)
-#   first (4)   unit benches, coverage, the top's source checks, the proofs, the gate-level runs
-#   second (3)  the partition's source checks, both early checks, the partition's routed checks
+#   first (4)   unit benches, coverage, the top's source checks, the gate-level runs, the proofs, the
+#               partition's early check
+#   second (3)  the partition's source checks and routed checks, the top's early check
 # Make gives a free job to whichever ready target asks first, so the chains are kept apart by order
 # and not by the job count, and -j5 leaves a job free for every layout stage.
 ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim
@@ -116,11 +117,11 @@ build/hlb_chan/synth.inputs: | build/hlb_top/synth.v
 build/hlb_chan/views.inputs: | build/hlb_chan/final.gds
 coverage: | unit-benches
 check-hlb_top: | coverage
-equivalence-hlb_chan: | check-hlb_top
+ci-gate-sim: | check-hlb_top
+equivalence-hlb_chan: | ci-gate-sim
 equivalence-hlb_top: | equivalence-hlb_chan
-ci-gate-sim: | equivalence-hlb_top
-early-placed-hlb_chan: | check-hlb_chan
-routed-check-hlb_chan: | early-placed-hlb_chan
+early-placed-hlb_chan: | equivalence-hlb_top
+routed-check-hlb_chan: | check-hlb_chan
 early-placed-hlb_top: | routed-check-hlb_chan
 endif
 
@@ -188,7 +189,6 @@ placed-checks: place $(addprefix early-placed-,$(LEVELS))
 	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	exit $$status
 
-# The partition's early check can start as soon as it is placed, beside the rest of its layout.
 EARLY_CORES = 3
 $(addprefix early-placed-,$(LEVELS)): early-placed-%: build/%/3_place.odb
 	signoff run signoff/$*.toml --early build/$*/3_place.def -j $(EARLY_CORES) --out build/signoff-early-placed-$*
