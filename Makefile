@@ -86,17 +86,46 @@ count: build/hlb_chan/synth.v build/hlb_top/synth.v
 	  hlb_chan=build/hlb_chan/synth.v hlb_top=build/hlb_top/synth.v
 
 # SIGN-OFF
-# Sources only, while the layout stages are not in place. Every level runs, and any failure fails.
-check: synth
-	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff-check-$$level || status=1; \
-	done; exit $$status
+# Sources only, while the layout stages are not in place. One target a level, so that the levels run
+# side by side and beside the layout.
+CHECK_CORES_hlb_chan = 3
+CHECK_CORES_hlb_top = 4
+check: $(addprefix check-,$(LEVELS))
+$(addprefix check-,$(LEVELS)): check-%: synth
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CHECK_CORES_$*) --out build/signoff-check-$*
 
 # CONTINUOUS INTEGRATION
+# Three chains of jobs run side by side, with every job's threads pinned so that together they take
+# the 15 cores and no more:
+#   layout (8)  both levels' syntheses and layout stages, then the top's routed checks (7)
+#   first (4)   unit benches, coverage, the top's source checks, the gate-level runs, the proofs, the
+#               partition's early check
+#   second (3)  the partition's source checks and routed checks, the top's early check
+# Make gives a free job to whichever ready target asks first, so the chains are kept apart by order
+# and not by the job count, and -j5 leaves a job free for every layout stage.
+ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim
+
 # The gate-level runs pick their netlists when make reads its files, so they run in a make of
-# their own once the routed netlists exist.
-ci: unit-benches coverage check placed-checks routed-checks equivalence
-	$(MAKE) --no-print-directory gate-sim
+# their own once the routed netlists exist, one run at a time.
+ci-gate-sim: build/hlb_chan/6_final.odb build/hlb_top/7_eco.odb
+	$(MAKE) --no-print-directory -j1 gate-sim
+
+# The chains' order, in CI only. With -k a failed step stops the rest of its own chain, and the
+# other chains run to the end.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+build/hlb_chan/synth.inputs: | build/hlb_top/synth.v
+build/hlb_chan/views.inputs: | build/hlb_chan/final.gds
+coverage: | unit-benches
+check-hlb_top: | coverage
+ci-gate-sim: | check-hlb_top
+equivalence-hlb_chan: | ci-gate-sim
+equivalence-hlb_top: | equivalence-hlb_chan
+early-placed-hlb_chan: | equivalence-hlb_top
+routed-check-hlb_chan: | check-hlb_chan
+early-placed-hlb_top: | routed-check-hlb_chan
+endif
+
+.PHONY: ci-gate-sim $(addprefix check-,$(LEVELS)) $(addprefix early-placed-,$(LEVELS)) $(addprefix routed-check-,$(LEVELS))
 
 # GDS
 # Each level's GDS from its routed DEF and the kit's cell layouts. The top takes the partition's own GDS in
@@ -149,9 +178,8 @@ PLATFORM_LEF = $(PLATFORM_DIR)/lef
 CHECK_LEFS = --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   --lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef build/hlb_chan/hlb_chan.lef
-placed-checks: place
+placed-checks: place $(addprefix early-placed-,$(LEVELS))
 	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/3_place.def --out build/signoff-early-placed-$$level || status=1; \
 	  $(PYTHON) scripts/floorplan_check.py --level $$level --floorplan-def build/$$level/2_floorplan.def \
 	    --placed-def build/$$level/3_place.def $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	done; \
@@ -161,17 +189,24 @@ placed-checks: place
 	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	exit $$status
 
+EARLY_CORES = 3
+$(addprefix early-placed-,$(LEVELS)): early-placed-%: build/%/3_place.odb
+	signoff run signoff/$*.toml --early build/$*/3_place.def -j $(EARLY_CORES) --out build/signoff-early-placed-$*
+
 # EQUIVALENCE
 # Each level's routed netlist against its RTL, with the partitions and register files compared at
 # their pins at the top.
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
 # ROUTED LEVELS
-# Router violations and slack of both routed levels, by the sign-off tool's own checks, in CI.
-routed-checks: gds
-	@status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only routing,slack --out build/signoff-routed-$$level || status=1; \
-	done; exit $$status
+# Router violations and slack of both routed levels, by the sign-off tool's own checks, in CI. The
+# partition's run goes beside the top's layout. The top's run ends the longest chain and starts once
+# the layout is done, so it takes 7 of the layout's 8 cores.
+ROUTED_CORES_hlb_chan = 3
+ROUTED_CORES_hlb_top = 7
+routed-checks: $(addprefix routed-check-,$(LEVELS))
+$(addprefix routed-check-,$(LEVELS)): routed-check-%: build/%/final.gds
+	signoff run signoff/$*.toml --only routing,slack -j $(ROUTED_CORES_$*) --out build/signoff-routed-$*
 
 # FULL SIGN-OFF
 # Every check of each level, the partition first since the top reads its verdict, one run at a time;
