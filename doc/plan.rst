@@ -1393,6 +1393,21 @@ Known weaknesses
   ports by one or three core periods, since the timing model drops the
   exceptions that name pins. The chip should time those ports with the
   constraints or flat.
+- Four mutants of the partition and one of the top survive the benches (runs of
+  2026-12-24, mutants record). Chan 102, chan 14 and top 95 move only the cycle
+  in which a held configuration word crosses from ``clk_cfg``, within the 16
+  cycles that the interface specification allows, and chan 22 leaves an old tag
+  error count in the ring word until the first handshake round after a core
+  reset, where the specification gives no defined value. Chan 15 changes the
+  reset bypass in test mode only where the second stage is not yet cleared,
+  which silicon does on the level; the sign-off tool did not prove it
+  equivalent.
+- The interface specification does not give the edge of a partition's credit
+  pulse against the controller handshake that frees the entry. The ``corners``
+  run holds the design to the measured four core edges from that handshake to
+  the requester's ready.
+- CI takes about 34 minutes on this machine against the 30 aimed at (run of
+  2026-12-24, CI record). The layout and the top's routed checks alone take 29.
 - The kit's register-file view carries no macro flag, and the layout reads a
   run-time copy that adds it, so that the constraints' clock-arrival helper
   leaves the register files out of the port references, as the sign-off tool does.
