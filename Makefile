@@ -13,7 +13,7 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: all synth place route equivalence gds images routed-checks signoff-runs signoff targets coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-side targets coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
@@ -210,17 +210,28 @@ $(addprefix routed-check-,$(LEVELS)): routed-check-%: build/%/final.gds
 
 # FULL SIGN-OFF
 # Every check of each level, the partition first since the top reads its verdict, one run at a time;
-# then flat timing, the clock trees, the gate-level runs and the targets. Every step runs, and any
-# failure fails.
-# SIGNOFF_FLAGS passes --record (renews runs/signoff.csv) or --release (the release bars) to both runs.
+# then flat timing, the clock trees and the targets. Every step runs, and any failure fails.
+# SIGNOFF_FLAGS passes --record (renews runs/signoff.csv) or --release (the release bars, which
+# compare with the record and so cannot renew it) to both runs.
 SIGNOFF_FLAGS ?=
 signoff-runs: gds
 	@status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; exit $$status
 
-signoff:
-	@status=0; for step in signoff-runs equivalence flat-timing clock-trees gate-sim handoff targets; do \
+# The proofs, the gate-level runs and the hand-off views read only the routed databases, so they
+# run beside the sign-off runs at their own pinned threads. Flat timing and the clock trees read the
+# sign-off runs' parasitics, and the targets their reports.
+signoff: gds
+	@$(MAKE) --no-print-directory signoff-side > build/signoff_side.log 2>&1 & side=$$!; \
+	status=0; for step in signoff-runs flat-timing clock-trees targets; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	wait $$side || status=1; \
+	cat build/signoff_side.log; exit $$status
+
+signoff-side:
+	@status=0; for step in equivalence gate-sim handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status
 
