@@ -8,8 +8,7 @@ plan was changed for it. Faults that a unit testbench found in the RTL are
 listed after the reviews. The design plan and the interface specification state
 the fixed design.
 
-The last column names a run and its result where one has run in full, says
-planned for every check that has not run yet, and says open where a target is
+The last column names a run and its result, and says open where a target is
 still missed.
 
 First review
@@ -42,9 +41,9 @@ First review
        2.67 requests a cycle against 4.0.
      - high
      - 3-entry release skid that counts the reads in flight.
-     - Run: workload run passes, but ``FIGURE requests_per_cycle`` is 3.998
-       in the sign-off tool's workload run (4.000 standalone) against 4.0
-       (run of 2026-12-22). Open: the goal is missed.
+     - Run: workload run passes, and ``FIGURE requests_per_cycle`` is 4.0 in
+       the sign-off tool's workload run at both levels (release runs of
+       2026-12-24). It was 3.998 in the first runs of 2026-12-22.
    * - 3
      - The in-flight decrement rode on the record lanes. With 16 completions
        for one requester in one half-rate cycle, the 10th reached the score
@@ -74,8 +73,9 @@ First review
        held high in shift. Phase counter, ``div_sync`` and divider state are off
        the chains and held clear by ``test_mode``.
      - Run: divider run leaving test mode after random scan inputs, passes
-       (run of 2026-12-22). Planned: scan shift simulation through every
-       chain, since the RTL chains are not stitched.
+       (run of 2026-12-22). On the routed netlists, scan shift through all 36
+       chains and the divider run leaving scan from random chain contents
+       pass (``make gate-sim``, release runs of 2026-12-24).
    * - 6
      - Scan flops have no reset pin, so the resets were synchronous, but reset
        stopped the divided clocks. ``pc*_cmd_valid`` stayed high through a
@@ -84,7 +84,9 @@ First review
      - Flops that must reset are ``DFFASRHQNx1`` behind a scan mux with
        asynchronous assertion. Handshake outputs fall at once.
      - Run: reset_core, reset_cfg and reset_min runs pass (run of
-       2026-12-22). Planned: four-state run after reset.
+       2026-12-22). The four-state run after reset on the routed netlists
+       passes, with no control output unknown (``make gate-sim``, release
+       runs of 2026-12-24).
    * - 7
      - Reset cleared the timestamp tables while the controllers still held up
        to 32 commands per channel. After release tag 5 was reused, and the old
@@ -131,7 +133,11 @@ First review
      - medium
      - Top trunk 150 ps, partition core tree 430 ps, core sinks near 580 ps,
        divided sinks near 620 ps, crossing pairs within about 40 ps.
-     - Planned: clock script after each clock tree, flat timing.
+     - Run: clock-tree report on both levels and flat, at SS and FF, and
+       flat timing pass (release runs of 2026-12-24). Core insertion 567.9
+       ps and divided 548.2 ps at SS, every crossing register pair within
+       -35.2 to +30.0 ps. The partition's ``clk_div4`` tree is delayed ahead
+       of its mux to meet the crossing budget.
 
 Second review
 -------------
@@ -203,10 +209,12 @@ Second review
        the functional one. Neither ``func`` nor ``shift`` checks hold on these
        paths.
      - medium
-     - Open. A capture mode (``test_mode`` 1, ``scan_en`` 0, 100 MHz) is added
+     - A capture mode (``test_mode`` 1, ``scan_en`` 0, 100 MHz) is added
        to the constraints, with hold checked at SS and FF at both levels and
        flat.
-     - Planned: capture-mode hold check, not yet written.
+     - Run: flat timing in capture mode at SS and FF on both routed
+       netlists with their extracted parasitics passes, every clock pair
+       timed (clock-pair table, release runs of 2026-12-24).
 
 Found by the unit testbenches
 -----------------------------

@@ -145,33 +145,36 @@ port. Each figure lies midway between the early and the late arrival with the
      - TT
      - FF
    * - ``clk_core`` at the 1,692 requester input registers, mean
-     - 470.2
-     - 351.8
-     - 285.9
+     - 534.5
+     - 396.7
+     - 320.2
    * - same, spread
-     - 459.5 to 490.6
-     - 342.8 to 368.1
-     - 278.0 to 300.1
+     - 525.8 to 545.9
+     - 386.7 to 409.1
+     - 309.4 to 333.3
    * - ``clk_core``, mean over every register of the clock
-     - 474.6
-     - 355.0
-     - 288.6
+     - 534.7
+     - 396.6
+     - 319.8
    * - ``clk_cfg``, mean over every register of the clock
-     - 247.8
-     - 190.8
-     - 158.8
+     - 256.3
+     - 195.1
+     - 161.2
    * - ``ctl{q}_clk_div2`` at its pin, over the four partitions
-     - 373.8 to 398.2
-     - 277.0 to 302.3
-     - 224.5 to 249.0
+     - 368.0 to 399.5
+     - 270.6 to 301.1
+     - 217.3 to 246.5
    * - ``ctl{q}_clk_div4`` at its pin, over the four partitions
-     - 361.0 to 385.5
-     - 268.1 to 293.3
-     - 217.2 to 241.8
+     - 459.7 to 491.4
+     - 338.1 to 368.8
+     - 270.1 to 299.4
 
-Note that each partition's
-``ctl{q}_clk_div4`` reaches its pin about 13 ps ahead of ``ctl{q}_clk_div2``,
-although both rise on the same core edge. The plan's limits are 650 ps of
+Note that each partition's ``ctl{q}_clk_div4`` reaches its pin about 92 ps
+(SS), 68 ps (TT) or 53 ps (FF) after ``ctl{q}_clk_div2``, although both rise on
+the same core edge. The partition delays its ``clk_div4`` tree ahead of the
+divider mux so that its own ``clk_div4`` registers land with its ``clk_core``
+registers, and the forwarded pin is taken after that delay. A controller that
+crosses between its two clocks must allow for this skew. The plan's limits are 650 ps of
 ``clk_core`` insertion and 765 ps for the divided clocks, at a sink or
 forwarded pin.
 

@@ -1275,13 +1275,16 @@ the model. Its runs are:
   handshake that frees the entry), and the order of one partition's
   completion lanes, seen as the order of release at four requesters
 
-Its nine runs (``workload``, ``burst``, ``cpl_burst``, ``reset_core``,
-``reset_cfg``, ``reset_min``, ``cmd_hold``, ``config`` and ``divider``) all pass
-in the sign-off tool's bench check (run of 2026-12-22). ``requests_per_cycle``
-is 3.998 in the sign-off tool's workload run and 4.000 in a standalone run,
-against the goal of 4.0, so the goal is missed and stands open. In the RTL the
-scan chains are not stitched, so the ``divider`` run leaves test mode after
-random scan inputs rather than random chain contents.
+Its twelve runs (``workload``, ``burst``, ``cpl_burst``, ``reset_core``,
+``reset_cfg``, ``reset_min``, ``cmd_hold``, ``config``, ``divider``, ``tags``,
+``scores`` and ``corners``) all pass in the sign-off tool's bench check at both
+levels, and ``requests_per_cycle`` is 4.0 in its workload run (release runs of
+2026-12-24). The gate-level check of the sign-off tool runs all twelve on the
+synthesized and the final netlists. The routed netlists also run a scan shift
+through every chain and a four-state run after reset (``make gate-sim``). In the
+RTL the scan chains are not stitched, so the RTL ``divider`` run leaves test
+mode after random scan inputs. The gate-level divider run on the routed
+netlists leaves it from random chain contents.
 
 The testbench cannot change ``BG_QUEUE_DEPTH``, so two unit testbenches cover
 other depths.
@@ -1316,9 +1319,7 @@ Two small Murphi models check the completion and credit protocol, with core
 resets and the controllers' reset, and the steering pipeline at depth 3 with
 four requesters on one bank group. Both pass, and the old prefix rule and a
 controller that keeps its commands through reset fail in them as they should
-(run of 2026-12-22). A scan shift simulation is to run through every chain, and
-a short four-state simulation is to show that no control output is unknown
-after reset. These two have not run yet.
+(run of 2026-12-22).
 
 Known risks
 -----------

@@ -16,17 +16,17 @@ hlb_chan,timed_endpoints,86598
 hlb_chan,wire_length_um,633829
 hlb_top,bench_cycles,1621
 hlb_top,bench_requests_per_cycle,4
-hlb_top,cell_area_um2,9223.96
+hlb_top,cell_area_um2,9296.51
 hlb_top,core_area_um2,104845
 hlb_top,die_area_um2,104845
 hlb_top,excepted_endpoints,12122
 hlb_top,exceptions,25
-hlb_top,hold_slack_ns,0.015501
+hlb_top,hold_slack_ns,0.015532
 hlb_top,max_delays_ns,17.952
 hlb_top,multicycles,10
 hlb_top,period_ns,0.952
-hlb_top,power_mw,160.992
-hlb_top,setup_slack_ns,0.041964
+hlb_top,power_mw,161.444
+hlb_top,setup_slack_ns,0.012884
 hlb_top,synth_cells,41921
 hlb_top,timed_endpoints,48687
-hlb_top,wire_length_um,907136
+hlb_top,wire_length_um,911242
