@@ -257,6 +257,7 @@ unit-benches:
 	bash tests/floorplan_check_bad.sh
 	bash tests/targets/run.sh
 	bash tests/gds/run.sh
+	bash tests/formal/reset_bypass/run.sh
 	$(MAKE) --no-print-directory flat-bad
 	$(MAKE) --no-print-directory stage-cells-bad
 
