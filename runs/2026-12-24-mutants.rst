@@ -110,7 +110,7 @@ Results
      - ``hlb_reset_sync.sv:27``
      - the core reset bypass selects pin OR second stage in test mode
      - none
-     - equivalent by argument, not proved
+     - equivalent, proved by the project's own proof (the sign-off tool's proof cut the cells out)
 
 Figures
 -------
@@ -152,8 +152,85 @@ equal the pin. With ``test_mode`` at 0 both give the second stage. A difference 
 simulation from a random start with the pin already low, which the design plan lists as a known
 weakness. The sign-off tool did not prove it: its proof (``proofs/proof15.log`` of
 ``so-m2-chan``) reports the networks as not equivalent in frame 0. The mutation sits on a pin of a
-library cell, and the proof cuts instances out, which is the likely reason. The equivalence above
-remains an argument, not a proof.
+library cell, and the proof cuts instances out, which is the likely reason. Our own proof, below,
+settles it.
+
+Chan 15 by proof
+----------------
+
+The synchronizer (``hlb_reset_sync``) clears ``stage1`` and ``stage2`` while ``rst_pin_n`` is low
+and drives ``rst_n`` through ``u_select_inv`` (INVx1_ASAP7_75t_R) and ``u_mux``
+(AO22x1_ASAP7_75t_R). We proved the mutant equal to it with SymbiYosys (Yosys 0.69, smtbmc with
+Yices, mode prove, k-induction to a depth of 12 steps). SymbiYosys stands in for the equivalence
+checker, which takes only a gate-level netlist as the candidate and refused the mutated RTL copy.
+The proof lives in the unit benches (``tests/formal/reset_bypass``, run by ``make unit-benches``).
+
+The proof script reads the unchanged RTL, copies the module and ties pin A of ``u_select_inv`` in
+the copy to 0, after checking that the pin is connected to ``test_mode``. The two kit cells are
+modelled from their Liberty functions (``!A`` and ``(A1 * A2) + (B1 * B2)``, RVT TT libraries),
+and the proof fails if either cell is left as a box. The flops' clear is level-sensitive, as in
+silicon (Yosys ``clk2fflogic``), and ``clk``, ``rst_pin_n`` and ``test_mode`` are free in every
+solver step, so the pin can move between clock edges. We ran two formulations:
+
+- **Independent.** The copies share only their inputs and power up in arbitrary, unrelated states.
+  ``rst_n`` must agree in every step from the first in which the pin is low, or the first after
+  two rising clock edges with the pin high (an edge in the step that releases the pin does not
+  count). Before that the copies' flops can differ for reasons that have nothing to do with the
+  mutation. The flop values and their equality are asserted as well, so that the induction step
+  holds.
+- **Shared.** The mutant's flops are removed and its mux reads the original's flops, so both
+  start from one arbitrary state, and ``rst_n`` must agree from the first step.
+
+Each formulation has a bad case with pin A tied to 1 instead, which holds the core in reset in
+functional mode. Both bad cases must end in a counterexample on the ``rst_n`` assertion, and the
+script fails if they pass, if a proof is undecided, errors or times out (300 s), or if the model
+is built with a warning.
+
+=====================  ==============  ===========  ===================================  =====
+Run                    Pin A tied to   Start        Result                               Time
+=====================  ==============  ===========  ===================================  =====
+equivalent             0               independent  proved, basecase and induction pass  < 1 s
+equivalent_shared      0               shared       proved, basecase and induction pass  < 1 s
+stuck_high             1               independent  counterexample in step 4             < 1 s
+stuck_high_shared      1               shared       counterexample in step 0             < 1 s
+=====================  ==============  ===========  ===================================  =====
+
+The lines from the logs of ``bash tests/formal/reset_bypass/run.sh`` at commit 88b81ec, which
+took under 2 s in all:
+
+::
+
+  equivalent: summary: engine_0 (smtbmc yices) returned pass for basecase
+  equivalent: summary: engine_0 (smtbmc yices) returned pass for induction
+  equivalent: summary: successful proof by k-induction.
+  equivalent: DONE (PASS, rc=0)
+  equivalent_shared: summary: successful proof by k-induction.
+  equivalent_shared: DONE (PASS, rc=0)
+  stuck_high: summary: engine_0 (smtbmc yices) returned FAIL for basecase
+  stuck_high: summary:   failed assertion ... at miter.sv:66.7-66.46 step 4
+  stuck_high: DONE (FAIL, rc=2)
+  stuck_high_shared: summary:   failed assertion ... at miter.sv:66.7-66.46
+  stuck_high_shared: DONE (FAIL, rc=2)
+  BAD CASE PASS reset_bypass stuck_high: counterexample on rst_n as expected
+  BAD CASE PASS reset_bypass stuck_high_shared: counterexample on rst_n as expected
+
+The counterexample of ``stuck_high`` is the expected one: a reset, a release and two clock
+edges with ``test_mode`` at 0, after which the original releases ``rst_n`` and the mutant holds
+it low. With the helper assertions left out, the independent proof ends undecided (induction
+fails, ``DONE (UNKNOWN, rc=4)``) and the script fails, which we tried once. Tying the AO22's A1
+to 1 in place of the inverter's pin also gave a counterexample.
+
+What the proof does not cover:
+
+- The cell models are logic functions. Glitches of the AO22 while ``test_mode`` changes, and all
+  timing, are outside it.
+- ``clk2fflogic`` takes a pin released on a clock edge as still clearing the flop. Recovery and
+  removal are left to timing, and both copies are modelled alike.
+- It is the RTL with cell models, not the partition's netlist that the sign-off tool mutated
+  (``u_core_reset_sync.u_select_inv``). The cell and pin are the same.
+- A simulator still sees the difference from a random start with the pin already low, because it
+  clears the flops only on the pin's falling edge. The proof says nothing about simulation, and
+  the design plan's known weakness stands.
 
 Coverage
 --------
