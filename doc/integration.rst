@@ -9,11 +9,11 @@ hard macro (``hlb_top``) that holds four copies of the channel partition
 provide and what it can rely on. The ports, registers and behaviour are in the
 interface specification, and the budgets and targets in the design plan.
 
-Unless a row says otherwise, the figures below come from the hand-off run of
-2026-12-23 (``make handoff`` on the closure-pass layouts, run record "Hand-off
-views and divider phases"). Figures that follow the floorplan, the power grid or
-the clock trees will move with the next layouts and are marked *layout* where
-they appear.
+Unless a row says otherwise, the figures below come from the release runs of
+2026-12-24 (``make signoff`` with the hand-off views, on the layouts of release
+1.0, run record "Release 1.0"). Figures that follow the floorplan, the power
+grid or the clock trees will move with any new layout and are marked *layout*
+where they appear.
 
 Pins
 ----
@@ -189,8 +189,8 @@ above gives. A divider started one core cycle late fails it.
 .. figure:: ../runs/divider_phases.png
 
    Divider phases after reset and after scan shift, drawn from the dump of the
-   four-state divider run (``make gate-divider``, run of 2026-12-23 on the
-   closure-pass netlists).
+   four-state divider run (``make gate-divider``, release run of 2026-12-24 on
+   the final netlists).
 
 Port budgets
 ------------
@@ -340,7 +340,7 @@ full height, at x = 5.37 + 12k to 9.37 + 12k um (k = 0 to 37) (*layout*). The
 pattern is placed from the west SRAMs' edge, not from the block's west edge, so
 that the block's M7 supply pair in the free 8 um crosses each SRAM column. No
 wire or shape of the block lies in the stripes (floorplan check on the final
-layout, closure pass: 33.2% of M7).
+layout: 33.2% of M7).
 
 Supplies and IR drop
 --------------------
@@ -362,21 +362,20 @@ of that figure.
      - VDD
      - VSS
      - Limit
-   * - ``hlb_chan`` (closure pass, full sign-off)
-     - 0.27%
-     - 0.29%
+   * - ``hlb_chan`` (full sign-off)
+     - 0.324%
+     - 0.247%
      - 1.5%
-   * - ``hlb_top`` (closure pass, branch 7ac4b3d)
-     - 1.17%
-     - 1.36%
+   * - ``hlb_top`` (full sign-off)
+     - 1.120%
+     - 1.430%
      - 1.5%
-   * - summed (second pass)
-     - 1.49%
-     - 2.35%
+   * - summed (IR sum of the targets)
+     - 1.445%
+     - 1.677%
      - 3%
 
-All three rows are *layout* figures. The summed row is from the second pass
-and has not been measured again on the closure-pass grid.
+All three rows are *layout* figures.
 
 Views and corners
 -----------------
@@ -435,14 +434,13 @@ Clock pairs
 
 Flat timing times both routed netlists as one design with their extracted
 parasitics, in functional, shift and scan-capture mode at SS and FF. The table
-is a copy of the clock-pair table that ``make flat-timing`` generates. Flat
-timing on the layouts' own extraction made it in the closure pass, and the run
-of 2026-12-23 on the same layouts wrote it again unchanged (*layout*). Slack is
+is a copy of the clock-pair table that ``make flat-timing`` generates from the
+sign-off runs' netlists and parasitics (*layout*). Slack is
 in ps. A hold of "none" is a crossing whose hold check is
 removed and whose setup is bounded by a maximum delay, and a capture clock of
 "none" is a maximum delay that ends where case analysis stops the path.
 
-.. list-table:: Worst slack of each clock pair (flat timing, run of 2026-12-23)
+.. list-table:: Worst slack of each clock pair (flat timing, release run of 2026-12-24)
    :header-rows: 1
    :widths: 12 20 20 12 12 12 12
 
@@ -456,291 +454,284 @@ removed and whose setup is bounded by a maximum delay, and a capture clock of
    * - capture
      - ``clk_cfg``
      - ``clk_cfg``
-     - 3509.0
-     - 55.4
-     - 4116.5
-     - 21.1
+     - 3562.5
+     - 56.4
+     - 4131.0
+     - 21.5
    * - capture
      - ``clk_cfg``
      - ``clk_core``
-     - 6312.9
+     - 6360.7
      - none
-     - 6652.5
+     - 6679.6
      - none
    * - capture
      - ``clk_core``
      - ``clk_cfg``
-     - 9751.5
+     - 9728.8
      - none
-     - 9887.4
+     - 9877.3
      - none
    * - capture
      - ``clk_core``
      - ``clk_core``
-     - 5440.8
-     - 30.7
-     - 5992.1
-     - 9.8
+     - 5361.8
+     - 37.6
+     - 5952.4
+     - 5.5
    * - func
      - ``clk_cfg``
      - ``clk_cfg``
-     - 3509.0
-     - 55.4
-     - 4116.5
-     - 21.1
+     - 3562.5
+     - 56.4
+     - 4131.0
+     - 21.5
    * - func
      - ``clk_cfg``
      - ``clk_core``
-     - 661.5
+     - 673.3
      - none
-     - 816.5
+     - 821.8
      - none
    * - func
      - ``clk_cfg``
      - ``clk_div2``
-     - 442.8
+     - 451.9
      - none
-     - 718.0
+     - 722.6
      - none
    * - func
      - ``clk_cfg``
-     - ``none``
-     - 9139.8
      - none
-     - 9566.3
+     - 9144.4
+     - none
+     - 9570.8
      - none
    * - func
      - ``clk_core``
      - ``clk_cfg``
-     - 724.2
+     - 770.1
      - none
-     - 843.8
+     - 862.7
      - none
    * - func
      - ``clk_core``
      - ``clk_core``
-     - -21.3
-     - 30.7
-     - 201.2
-     - 8.1
+     - 7.5
+     - 37.6
+     - 239.7
+     - 15.7
    * - func
      - ``clk_core``
      - ``clk_div2``
-     - 107.6
-     - 72.2
-     - 412.2
-     - 34.3
+     - 98.2
+     - 72.9
+     - 421.0
+     - 32.5
    * - func
      - ``clk_core``
      - ``clk_div4``
-     - 332.6
-     - 214.9
-     - 542.6
-     - 125.0
+     - 360.0
+     - 104.8
+     - 583.6
+     - 63.9
    * - func
      - ``clk_core``
-     - ``none``
-     - 243.6
      - none
-     - 590.7
+     - 131.0
+     - none
+     - 541.5
      - none
    * - func
      - ``clk_div2``
      - ``clk_cfg``
-     - 703.5
+     - 680.8
      - none
-     - 839.4
+     - 829.3
      - none
    * - func
      - ``clk_div2``
      - ``clk_core``
-     - 156.2
-     - 91.9
-     - 506.7
-     - 36.9
+     - 117.8
+     - 104.3
+     - 481.4
+     - 45.0
    * - func
      - ``clk_div2``
      - ``clk_div2``
-     - 293.7
-     - 42.0
-     - 1043.9
-     - 15.0
+     - 275.0
+     - 52.5
+     - 1067.6
+     - 15.3
    * - func
      - ``clk_div2``
      - ``clk_div4``
-     - 1235.8
-     - 258.1
-     - 1490.6
-     - 130.6
+     - 1268.8
+     - 144.1
+     - 1533.7
+     - 68.1
    * - func
      - ``clk_div2``
      - ``ctl0_clk_div2``
-     - 392.1
-     - 280.6
-     - 795.2
-     - 137.9
+     - 410.0
+     - 276.4
+     - 800.0
+     - 135.9
    * - func
      - ``clk_div2``
      - ``ctl1_clk_div2``
-     - 391.4
-     - 279.3
-     - 795.5
-     - 137.3
+     - 410.2
+     - 275.7
+     - 800.0
+     - 135.9
    * - func
      - ``clk_div2``
      - ``ctl2_clk_div2``
-     - 391.8
-     - 279.7
-     - 795.2
-     - 137.6
+     - 410.1
+     - 275.4
+     - 800.0
+     - 135.8
    * - func
      - ``clk_div2``
      - ``ctl3_clk_div2``
-     - 392.6
-     - 279.5
-     - 795.8
-     - 137.4
+     - 411.3
+     - 275.1
+     - 800.6
+     - 135.7
    * - func
      - ``clk_div4``
      - ``clk_div2``
-     - 1532.9
-     - 83.3
-     - 1707.2
-     - 17.9
+     - 1521.7
+     - 59.6
+     - 1691.7
+     - 19.6
    * - func
      - ``clk_div4``
      - ``ctl0_clk_div4``
-     - 3106.9
-     - 390.9
-     - 3328.1
-     - 206.2
+     - 3114.0
+     - 391.7
+     - 3358.4
+     - 187.6
    * - func
      - ``clk_div4``
      - ``ctl1_clk_div4``
-     - 3099.2
-     - 400.1
-     - 3324.1
-     - 210.6
+     - 3104.3
+     - 398.3
+     - 3354.4
+     - 191.8
    * - func
      - ``clk_div4``
      - ``ctl2_clk_div4``
-     - 2870.8
-     - 607.2
-     - 3207.8
-     - 312.1
+     - 2891.9
+     - 577.3
+     - 3246.9
+     - 285.5
    * - func
      - ``clk_div4``
      - ``ctl3_clk_div4``
-     - 2637.7
-     - 805.9
-     - 3079.3
-     - 423.1
+     - 2672.2
+     - 767.3
+     - 3126.2
+     - 388.6
    * - func
      - ``ctl0_clk_div2``
      - ``clk_div2``
-     - 120.3
-     - 121.8
-     - 592.3
-     - 59.0
+     - 69.1
+     - 124.4
+     - 569.3
+     - 62.5
    * - func
      - ``ctl0_clk_div4``
      - ``clk_div4``
-     - 1507.2
-     - 139.6
-     - 1658.6
-     - 60.9
+     - 1477.6
+     - 159.4
+     - 1647.8
+     - 64.1
    * - func
      - ``ctl1_clk_div2``
      - ``clk_div2``
-     - 118.7
-     - 123.2
-     - 591.5
-     - 58.9
+     - 68.6
+     - 125.4
+     - 569.4
+     - 62.9
    * - func
      - ``ctl1_clk_div4``
      - ``clk_div4``
-     - 1505.9
-     - 140.0
-     - 1657.4
-     - 61.3
+     - 1477.1
+     - 160.5
+     - 1646.8
+     - 64.6
    * - func
      - ``ctl2_clk_div2``
      - ``clk_div2``
-     - 119.1
-     - 122.6
-     - 591.7
-     - 59.0
+     - 67.4
+     - 125.4
+     - 568.6
+     - 63.0
    * - func
      - ``ctl2_clk_div4``
      - ``clk_div4``
-     - 1505.2
-     - 140.6
-     - 1657.1
-     - 61.7
+     - 1477.0
+     - 160.2
+     - 1646.1
+     - 64.4
    * - func
      - ``ctl3_clk_div2``
      - ``clk_div2``
-     - 120.4
-     - 121.7
-     - 592.3
-     - 58.9
+     - 68.6
+     - 124.4
+     - 569.3
+     - 62.7
    * - func
      - ``ctl3_clk_div4``
      - ``clk_div4``
-     - 1506.4
-     - 140.2
-     - 1657.7
-     - 60.6
+     - 1478.0
+     - 159.7
+     - 1647.8
+     - 64.2
    * - shift
      - ``clk_cfg``
      - ``clk_cfg``
-     - 3509.0
-     - 55.4
-     - 4116.5
-     - 21.1
+     - 3562.5
+     - 56.4
+     - 4131.0
+     - 21.5
    * - shift
      - ``clk_cfg``
      - ``clk_core``
-     - 6312.9
+     - 6360.7
      - none
-     - 6652.5
+     - 6679.6
      - none
    * - shift
      - ``clk_core``
      - ``clk_cfg``
-     - 5794.6
+     - 5790.6
      - none
-     - 6348.3
+     - 6345.1
      - none
    * - shift
      - ``clk_core``
      - ``clk_core``
-     - 5440.9
-     - 30.7
-     - 5992.1
-     - 9.3
+     - 5364.0
+     - 34.5
+     - 5955.2
+     - 5.5
 
-The one setup miss, -21.3 ps at SS from ``rq2_cpl_ready``, is open (see Known
-weaknesses).
+Every pair meets setup and hold. The worst setup is +7.5 ps at SS, between
+``clk_core`` registers at the top's window rewriter, and the worst hold +5.5 ps
+at FF, in shift and capture.
 
 Known weaknesses
 ----------------
 
 Open in the sign-off list:
 
-- Flat timing misses setup at SS by 21.3 ps from the input ``rq2_cpl_ready``
-  into ``u_rob2.cpl_valid``, where the top alone passes the same path in
-  sign-off. Flat timing takes the ``clk_core`` port reference at a partition
-  register 551 ps down the tree, and the top alone one of its own registers.
-  Which reference the chip's budget means is not settled, and the chip should
-  time the requester ports against the figures in Clocks above.
-- The partition's ``clk_core`` to ``clk_div4`` crossing skew is -120.9 ps at SS
-  against 120, from the core reset synchronizer to the status registers'
-  clears.
-- The top's full sign-off has not run on the closure-pass layouts. Its DRC,
-  LVS, power and IR figures are those of the second pass or of branch layouts.
-- The top's utilization (39.0% against 62%) and three horizontal cuts (64.4%,
-  65.3% and 68.7% against 60%) miss their targets.
+- The block's outline is 457.920 x 228.960 um (104,845 um2) against the goal of
+  100,000 um2, and the top uses 39.0% of its rows against 62%. The band between
+  the partitions and the north edge is sized by the wiring that crosses it, and
+  five floorplan attempts at the smaller outline did not route. The chip must
+  reserve the larger outline.
 
 Of the design:
 
@@ -752,8 +743,8 @@ Of the design:
 - A bank reads full for one extra ``clk_div2`` cycle when an issue and a
   completion to it meet at a count of 7.
 - In the netlists the scan outputs carry the chains' last flops, so in
-  functional use they are not 0 as the RTL ties them, and up to 25 of the 36
-  scan outputs are unknown after reset in four-state simulation.
+  functional use they are not 0 as the RTL ties them, and 17 of the 36 scan
+  outputs are unknown after reset in four-state simulation.
 
 Of the views:
 

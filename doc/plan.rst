@@ -1367,7 +1367,7 @@ Known weaknesses
   completion to it meet at a count of 7, which can delay a command by one
   cycle.
 - In the netlists the scan outputs carry the chains' last flops, so in
-  functional use they are not 0 as the RTL ties them, and up to 25 of the 36
+  functional use they are not 0 as the RTL ties them, and 17 of the 36
   top scan outputs are unknown after reset in four-state simulation.
 - The partition keeps 32 status registers (``sts_q`` and ``sts_div2`` bits 16,
   17, 24 and 25 of each channel) that the score does not read; synthesis drops
@@ -1394,15 +1394,14 @@ Known weaknesses
   ports by one or three core periods, since the timing model drops the
   exceptions that name pins. The chip should time those ports with the
   constraints or flat.
-- Four mutants of the partition and one of the top survive the benches (runs of
-  2026-12-24, mutants record). Chan 102, chan 14 and top 95 move only the cycle
-  in which a held configuration word crosses from ``clk_cfg``, within the 16
-  cycles that the interface specification allows, and chan 22 leaves an old tag
+- Three mutants of the partition and one of the top survive the benches (runs
+  of 2026-12-24, mutants record). Chan 102, chan 14 and top 95 move only the
+  cycle in which a held configuration word crosses from ``clk_cfg``, within the
+  16 cycles that the interface specification allows. Chan 22 leaves an old tag
   error count in the ring word until the first handshake round after a core
-  reset, where the specification gives no defined value. Chan 15 changes the
-  reset bypass in test mode only where the second stage is not yet cleared,
-  which silicon does on the level; the sign-off tool did not prove it
-  equivalent.
+  reset, where the specification gives no defined value. A fifth, chan 15 in
+  the reset bypass, is proved equivalent by the project's own formal proof with
+  level-sensitive clears, which the sign-off tool's proof did not decide.
 - The interface specification does not give the edge of a partition's credit
   pulse against the controller handshake that frees the entry. The ``corners``
   run holds the design to the measured four core edges from that handshake to

@@ -41,3 +41,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-23 integration partition,hlb_chan,sign-off (full),201cea0,8.4,0,3.8,not read,0,13698,73721,SIGNOFF PASS; chains along the tree; divided trees balanced
 2026-12-23 integration top trunk tap,hlb_top,sign-off (28 groups),201cea0,not read,0,not read,not read,0,not read,not read,VSS drop 1.543% failed; stopped before the clock audits
 2026-12-23 integration top,hlb_top,sign-off (routing slack ir electrical),139c158,not read,0,not read,not read,0,not read,69083,45 of 45 slack items; IR 1.120% and 1.430%; routing clean
+2026-12-24 record top,hlb_top,sign-off (full),9fd0ce4,12.9,0,15.5,not read,0,9297,69083,SIGNOFF OPEN (outline goal); figures recorded; partition's run of the same GDS taken for levels
+2026-12-24 release partition,hlb_chan,sign-off (release),1af78f9,8.4,0,3.8,not read,0,13698,73721,SIGNOFF PASS under the release bars; 28 passed
+2026-12-24 release top,hlb_top,sign-off (release),1af78f9,12.9,0,15.5,not read,0,9297,69083,SIGNOFF FAIL under the release bars on the outline goal alone (listed); 29 passed

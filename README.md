@@ -10,53 +10,81 @@ ports and registers are in `doc/interface.rst`.
 
 ![Routed top level: four partitions on the south edge, the SRAM column between u_chan1 and u_chan2, the band above, M7 supply straps and the chip network's stripes](runs/hlb_top_routed.png)
 
-This is the integration pass of the closure work. Both levels are placed, clock-tree synthesized,
-routed, repaired on extracted wires and streamed to GDS. The partition has been through the
-sign-off tool in full on this layout and says SIGNOFF PASS. The top has been through every check of
-the sign-off tool but the clock, constraint and exception audits on the layout before its last
-tree change, and through the routing, slack, IR drop and electrical checks on this one. The top is
-not signed off: its outline and utilization miss the specification's floorplan targets, and its
-full sign-off has not been run on this layout. The misses are listed in `signoff/pending`. The work of this pass is described in `runs/2026-12-23-integration-pass.rst`,
-the full sign-off of the previous layouts in `runs/2026-12-23-baseline-signoff.rst`, and the
-floorplan attempts at 62% in `runs/2026-12-23-floorplan-62.rst`.
+## Release 1.0
+
+Release 1.0 is commit 1af78f9. From a clean checkout of it, built from an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` ran once in full on 2026-12-24: the sign-off tool under its
+release bars on the partition and then the top, the equivalence proofs, the gate-level runs, the
+hand-off views with their read-back, flat timing with the clock-pair table, the clock-tree report
+and the target scripts. The run is recorded in the run record "Release 1.0"
+(`runs/2026-12-24-release.rst`).
+
+| level | release run (`--release`) | without the release bars | what fails |
+|---|---|---|---|
+| `hlb_chan` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS (integration pass, same GDS) | nothing |
+| `hlb_top` | SIGNOFF FAIL, 29 checks passed, goals failed | SIGNOFF OPEN, 27 passed, goals open (full run with `--record` on the same layouts, 2026-12-24) | the outline goal, 104,845 um2 against 100,000 |
+
+The partition is signed off. The top is not: it passes every check of the sign-off tool but its
+outline goal, which is listed in `signoff/pending` and which the release bars do not let stand
+open. Every own step of `make signoff` passed: the equivalence proofs of both levels, the gate-level
+runs, the hand-off views and their read-back at SS, TT and FF, flat timing in func, shift and scan
+capture at SS and FF, the clock-tree report, and the target scripts, where only the top's
+utilization (39.0% against 62%) stands open as listed. `make signoff` therefore exited 2 on the
+top's release verdict alone.
+
+What the chip receives, from `make handoff` on the final routed databases
+(`build/hlb_chan/6_final.odb` and `build/hlb_top/7_eco.odb`), is listed under Hand-off views below.
 
 ## Targets and results
 
-Figures are from the runs of 2026-12-23 recorded in `runs/` (table `runs/runs.csv`), on the
-layouts of commit 139c158 unless the run column names another. The RTL is frozen at 35b196d.
+Figures are from the release run of 2026-12-24 on the layouts of release 1.0 (commit 1af78f9),
+except where the run column names another run. The run table is `runs/runs.csv`. The RTL is frozen
+at 35b196d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core 952 ps, setup and hold at SS and FF, both modes | met | hlb_chan: 42 of 42 slack items (setup +8.4 ps, hold +3.8 ps); hlb_top: 45 of 45 slack items through the partition's views; flat: every pair timed in func, shift and scan capture, worst setup +7.5 ps at SS, worst hold +5.5 ps at FF | sign-off (both levels), flat timing on the sign-off parasitics |
-| requests per core cycle | 4.0 | 4.0 (1,621 cycles) | bench in the sign-off runs |
-| partition size | about 67,000 placed instances | 73,721 cells after the tree, repair and routing (83,943 before the chains were reordered along the tree) | partition's full sign-off |
+| clk_core 952 ps, setup and hold at SS and FF, func and shift | met | hlb_chan: 42 of 42 slack items, setup +8.4 ps, hold +3.8 ps; hlb_top: 45 of 45 through the partition's views, setup +12.9 ps, hold +15.5 ps; flat: every clock pair in func, shift and scan capture, worst setup +7.5 ps at SS, worst hold +5.5 ps at FF | sign-off (both levels); flat timing on the sign-off parasitics |
+| requests per core cycle | 4.0 | 4.0 (1,621 cycles of the workload run) | sign-off bench |
+| partition size | about 67,000 placed instances | 73,721 cells after the tree, repair and routing | partition's sign-off |
 | whole block | about 300,000 placed instances | 363,967 cells without fill and taps | SLVT script on the final DEFs |
-| starting utilization | 68% partition, 62% top | 69.5% partition, 39.0% top (open); 63.6% reached by a floorplan attempt that did not route | floorplan check; floorplan attempts |
-| outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at both levels; 17,658 um2 partition, 104,845 um2 top (open) | sign-off goals item |
+| starting utilization | 68% partition, 62% top | 69.5% partition; 39.0% top (open), 63.6% reached by a floorplan attempt that did not route | floorplan check on the final DEFs |
+| outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at both levels; 17,658 um2 partition (met), 104,845 um2 top (open) | sign-off goals item |
 | plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
-| M7 reserved for the chip network | one third | 33.2% in 4 um stripes, no wire of the top in them | floorplan check on the final DEF |
-| routing, DRC, LVS | clean | hlb_chan clean; hlb_top routing clean, DRC and LVS clean on the layout before the last tree change | sign-off (both levels) |
+| M7 reserved for the chip network | one third | 33.2% in 38 stripes of 4 um, no wire or shape of the block in them | floorplan check on the final DEF |
+| routing, DRC, LVS | clean | both levels: no router violation, no DRC marker judged, LVS clean | sign-off (both levels) |
 | SLVT share | at most 32% of cells | 3.4% partition, 13.5% top, 5.4% block | SLVT script on the final DEFs |
-| insertion delay, skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | flat at SS: clk_core insertion 567.9 ps, skew 70.7 ps block-wide and 26.8 ps in a partition; clk_div2 548.2 ps and 65.9 ps; clk_div4 541.8 ps and 54.4 ps; every crossing register pair within -35.2 to +30.0 ps; at FF block-wide core skew 63.3 ps | clock-tree report on the sign-off parasitics |
-| IR drop | 1.5% per level, 3% summed per rail | hlb_chan 0.324% VDD, 0.247% VSS; hlb_top 1.120% VDD, 1.430% VSS; summed 1.445% and 1.677% | sign-off (both levels), IR sum |
-| power | reported | 13.03 mW a partition at TT on the workload | partition's full sign-off |
-| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.2% of branches | sign-off coverage items |
-| mutants caught | 26 of 30, 14 of 20 in control | hlb_chan 27 of 30, control 19 of 20; hlb_top 29 of 30, control 18 of 20 | sign-off mutants items with the new runs |
-| equivalence of the last netlists | proved | both levels EQUIVALENT (exit 0) | equivalence target |
+| insertion delay and skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | flat at SS: clk_core insertion 567.9 ps, skew 70.7 ps block-wide and 26.8 ps in a partition; clk_div2 548.2 ps and 65.9 ps; clk_div4 541.8 ps and 54.4 ps; every crossing register pair within -35.2 to +30.0 ps; at FF block-wide core skew 63.3 ps | clock-tree report on the sign-off parasitics |
+| IR drop | 1.5% per level, 3% summed per rail | hlb_chan 0.324% VDD, 0.247% VSS; hlb_top 1.120% VDD, 1.430% VSS; summed 1.445% VDD and 1.677% VSS | sign-off (both levels); IR sum |
+| power at TT on the workload | reported | 13.03 mW a partition; 161.4 mW the block | sign-off power (both levels) |
+| coverage of the RTL | 90% of lines and branches | hlb_chan 99.6% and 98.2%; hlb_top 99.6% and 98.9% | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 in control (85% and 70% at a release) | hlb_chan 27 of 30, control 16 of 20 with its own bench (19 of 20 with the partition port bench, integration pass); hlb_top 30 of 30, control 19 of 20 | sign-off mutants |
+| equivalence of the final netlists | proved | proved at both levels, the top with the partitions and register files compared at their pins | equivalence proofs |
+| gate-level runs | pass | sign-off's twelve runs on both netlists of both levels; scan shift through all 36 chains; divider phases after reset and after scan; four-state run after reset | sign-off gatesim; gate-level runs |
+| hand-off views | built and read back | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func, shift and capture constraints of both levels read back; nine broken copies fail | hand-off views |
 
-## What is closed and what is open
+## What stays open
 
-Closed in this pass: the partition's clk_core to clk_div4 crossing (now -24.1 ps against 120), the
-flat setup path into `u_rob2.cpl_valid` (flat timing now takes the top's port references among the
-top's own registers), the top registers' lead on the partitions' sinks, the hold cells on scan
-hops (the partition's chains follow the clock tree: 11,231 scan hold cells down to 371), the
-repair margins (set from the measured extraction difference), the cut count (kept as figures), and
-six of thirteen mutant survivors (better tests). The top's full sign-off of the previous layouts
-found nothing but the outline and a stale record figure.
+Each open item stands in `signoff/pending` with its figure.
 
-Open, each listed in `signoff/pending` with its figure: the top's outline (104,845 um2 against
-100,000) and utilization (39.0% against 62%), which five floorplan attempts did not reach. The top's full sign-off on this layout and a `make signoff` from a clean checkout
-have not been run. Known weaknesses are listed in the plan.
+- The top's outline is 104,845 um2 against the goal of 100,000 um2, and its utilization 39.0% of
+  its rows against 62%. The band between the partitions and the north edge is 30 um tall because
+  of the wiring that crosses it, not because of its cells. Five floorplan attempts at the 100,000
+  um2 outline did not route: a 21.6 um M6 corridor over the partitions with the south strip's
+  rows open to the placer, then fenced for the port buffers, then with timing-driven placement, a
+  partial screen over the band's centre, and the corridor in place of the channel. The best
+  placed at +24.4 ps with 63.6% of the rows and overflowed 24,237 global-route tracks (5.3% of the
+  die). Without the band's supply via stacks, as a diagnostic, it still overflowed 12,502.
+  The run record "Top floorplan at 62%" gives the attempts, and the design plan (Floorplan,
+  Horizontal demand at 62%) the demand at each cut.
+- Four mutants survive the benches, with their reasons in the run record "Surviving mutants after
+  the corners run". Three move only the cycle of a clock-domain crossing within what the interface
+  specification allows, and one touches a value that it leaves undefined. A fifth survivor (the
+  partition's reset bypass) is proved equivalent by the project's own formal proof, run in the unit
+  benches after the release commit. The sign-off tool's proof did not decide it.
+- CI takes about 34 minutes against the 30 aimed at (run record "CI in three pinned chains").
+
+Known weaknesses are listed in the design plan (Known weaknesses) and, for the chip, in the
+integration notes.
 
 ## RTL freeze
 
