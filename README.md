@@ -119,9 +119,11 @@ count is fixed there (a layout stage 8, the benches and proofs 4, a sign-off run
 the three chains never take more than the machine's 15 cores and a run repeats exactly. With `-k`
 a failed step stops the rest of its chain, while the other chains run on, and the run fails.
 
-`make signoff` runs the full sign-off of the partition and then of the top (one at a time), the
-equivalence proofs, flat timing with the clock-pair table (`runs/clock_pairs.csv`), the clock-tree
-report, the gate-level runs and the target scripts. Other targets: `make synth`, `make place`,
+`make signoff` runs the full sign-off of the partition and then of the top (one at a time), then
+flat timing with the clock-pair table (`runs/clock_pairs.csv`), the clock-tree report and the
+target scripts. The equivalence proofs, the gate-level runs and the hand-off views run beside the
+sign-off runs. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
+applies the release bars, which compare every figure with that record. Other targets: `make synth`, `make place`,
 `make route`, `make gds`, `make images`, `make count`, `make sizes` (floorplan sizes from the
 committed counts), `make coverage`, `make model` (the Murphi models, outside CI).
 
@@ -136,6 +138,6 @@ the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF at each corn
 constraints of functional, shift and scan-capture mode with their port references written out.
 It then reads every view back (the top with the partition's hand-off views) and fails on a
 missing or unreadable view, and its bad-input cases run after it (`make handoff-bad`). `make
-signoff` runs it after the gate-level runs. The views are not committed. The pins, clocks,
+signoff` runs it beside the sign-off runs. The views are not committed. The pins, clocks,
 budgets, resets, scan chains, supplies and the views' corners are described in the integration
 notes.
