@@ -138,3 +138,15 @@ extraction-compare: $(foreach session,$(EXTRACTION_SESSIONS),$(EXTRACTION_DIR)/$
 	$(PYTHON) scripts/extraction_compare.py $(foreach session,$(EXTRACTION_SESSIONS),$(session)=$(EXTRACTION_DIR)/$(session).csv)
 
 .PHONY: stage-cells stage-cells-bad extraction-compare
+
+# GLOBAL ROUTE OF THE TOP'S PLACEMENT
+# A floorplan is judged here, before the tree: overflow by layer, the congestion report and slack.
+build/hlb_top/4_groute.odb: build/hlb_top/3_place.odb flow/hlb_top/groute.tcl flow/hlb_top/setup.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=build/hlb_top FROM_DB=build/hlb_top/3_place.odb \
+	  $(LAYOUT) -threads $(LAYOUT_THREADS) -exit flow/hlb_top/groute.tcl > build/hlb_top/groute.log 2>&1 \
+	  || { tail -20 build/hlb_top/groute.log; exit 1; }
+
+# REPAIR BUFFERS AND TIE CELLS BY NET CLASS
+runs/buffer_classes.tsv: build/hlb_top/6_final.odb scripts/buffer_classes.tcl
+	CLASSES_DB=build/hlb_top/6_final.odb CLASSES_OUT=$@ $(LAYOUT) -threads 1 -exit scripts/buffer_classes.tcl \
+	  > build/hlb_top/buffer_classes.log 2>&1 || { tail -5 build/hlb_top/buffer_classes.log; exit 1; }
