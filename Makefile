@@ -13,7 +13,7 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-side targets coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-side targets coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
@@ -188,6 +188,21 @@ placed-checks: place $(addprefix early-placed-,$(LEVELS))
 	$(PYTHON) scripts/slvt_share.py --chan-def build/hlb_chan/3_place.def --top-def build/hlb_top/3_place.def \
 	  $(CHECK_LEFS) --pending signoff/pending || status=1; \
 	exit $$status
+
+# FLOORPLAN ATTEMPTS
+# Each attempt at the 62% outline is a patch on the committed flow, built in a copy of the tree
+# through the top's global route (runs/, floorplan attempts at 62%).
+FLOORPLAN_ATTEMPTS = band_grid centre_column
+floorplan-attempts: $(addprefix floorplan-attempt-,$(FLOORPLAN_ATTEMPTS))
+floorplan-attempt-%:
+	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) bash scripts/floorplan_attempt.sh $*
+
+# UNIT AREAS
+# The top's synthesized cell area by unit, for the floorplan's derivation
+unit-areas: build/hlb_top/synth.v scripts/unit_areas.py
+	$(PYTHON) scripts/unit_areas.py --netlist build/hlb_top/synth.v \
+	  --lef-glob '$(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' \
+	  --scan-area $$(sed -n 's/^set top_cell_area //p' flow/hlb_top/sizes.tcl)
 
 EARLY_CORES = 3
 $(addprefix early-placed-,$(LEVELS)): early-placed-%: build/%/3_place.odb

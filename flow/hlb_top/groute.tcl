@@ -11,5 +11,7 @@ global_route -allow_congestion -congestion_report_file $::env(RESULTS_DIR)/conge
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {cap slew fanout} -format full
 write_db $::env(RESULTS_DIR)/4_groute.odb
 write_def $::env(RESULTS_DIR)/4_groute.def
