@@ -953,11 +953,131 @@ tracks on M6. The attempts below were judged at global route.
 
 With the band's supply via stacks taken out as a diagnostic, the 62% attempt's
 overflow halves (12,502) and the rest stands in the channel and at the
-corridor's south edge near the centre. The next attempts are therefore a band
-grid that leaves M4 and M6 free (M5 straps joined to the M7 straps by M6 straps
-at the band's edges), and demand cut at its source, where only the fields that a
-partition uses cross the band. Until one routes and closes, the top keeps the 30
-um band, and its utilization (39.0%) and outline (104,845 um2) stay open.
+corridor's south edge near the centre. Three further attempts followed: a band
+grid without stacks to M7 with placement driven by timing and routability,
+demand cut at its source, and the top's logic in a widened centre column. None
+routes (below), so the top keeps the 30 um band, and its utilization (39.0%)
+and outline (104,845 um2) stay open.
+
+What the top adds after placement weighs on every 62% floorplan. The final
+layout of release 1.0 holds 11,767 repair buffers (``runs/buffer_classes.tsv``,
+by the net that each one's tree serves): 2,599 on the top's logic, 2,580 on the
+request lanes, 1,556 on the completion lane registers, 1,123 on the merges'
+outputs, 1,102 on the window table, 866 on ports and their buffers, 799 on the
+reorder buffers and 578 on partition outputs. Its 1,030 tie cells hold the
+unused set or reset pins of 3,600 asynchronous flops, the SRAMs' write masks
+(512 pins) and bits 69 and 70 of each request lane at each partition (32 pins).
+With them and the tree and hold buffers, the top's cell area grows from 7,361
+um2 at the floorplan to about 9,300 um2, so 62% at the floorplan is about 80%
+of the rows at sign-off. The band attempt's placement alone reads 73.1%.
+
+Band grid at 62%
+~~~~~~~~~~~~~~~~
+
+The first attempt keeps the 16.85 um band and changes its supply grid and its
+placement. The band's rails join M5 pairs under the M7 pairs (M2 to M5 stacks,
+which close M4 at the straps but not M6), and M6 pairs along the band's south
+edge, middle and north edge join the M5 pairs to the M7 pairs, so no stack from
+M2 to M7 stands in the band between them. The M5 straps are at most 4.2 um from
+an M6 pair. At each cut the band, the channel and the 21.6 um corridor then give
+about 375 tracks on M2, 481 on M4 and 594 on M6, 1,450 in all, against the port
+list's 577, 809, 784 and 577 and the placed counts of the earlier attempt
+(1,329, 1,249, 1,448 and 1,109). The controller ports' buffers keep the 8 rows
+at the south edge to themselves, and placement is driven by timing and by
+routability.
+
+Placement by the data flow does not fit this band. The cone areas of the
+synthesized netlist (``scripts/unit_areas.py``, each logic cell with the first
+register whose input cone holds it) give the steering path (requester skids,
+steering loop and window table) 3,351 um2 of the top's 6,372 um2 before scan,
+about 3,840 um2 with scan. The band under the 160 um of requester pins has 2,696
+um2 of rows, so the steering path would fill 142% of them, and the steering loop
+and window table alone 95%. A region wide enough for the steering path at 80%
+reaches from the middle of ``u_chan0`` to the middle of ``u_chan3`` and holds
+both inner cuts. The placer also closes every region that holds cells to all
+other cells, repair and clock buffers among them. Regions by the data flow were
+therefore not run at 16.85 um.
+
+The grid took the overflow at global route from 24,237 to 15,725, M6 from 4,911
+to 2,631 and M2 from 13,212 to 9,189, but the placed cut counts stayed at 1,298,
+1,286, 1,433 and 1,083, and the overflow stands where the steering logic fills
+the band over ``u_chan1`` and ``u_chan2`` (floorplan attempts at 62%, second
+record).
+
+Demand cut at its source
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition reads every field of a request lane. The channel and bank group
+select its queue, and the bank, row, column, write, direct, handle, reorder tag
+and transaction fields enter its queues, its command and its transaction table,
+which returns the transaction number in the completion record. The completion
+record's fields (transaction, write, status, channel, partition, latency and
+information) all reach the requester, and the reorder buffer stores the record
+whole in its 64-bit SRAM word. What a partition receives and need not is the
+requester number in the reorder tag (bits 69 and 70 of lane r are r), which the
+top ties at each partition's inputs: 8 wires at each cut. Keeping the
+transaction number in the top instead of sending it round would take 16 wires
+from each request lane and each completion lane (128 at an inner cut) but needs
+16 bits for each of the 1,024 reorder slots, 16 kbit that the eight SRAMs of the
+specification do not hold. The demand that can be cut at the source without
+changing the specification is 8 of 809 wires, 1%, so this attempt was derived
+and not run, and the RTL is unchanged.
+
+Top's logic in the centre column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third arrangement moves the top's logic out of the band into the SRAM
+column between ``u_chan1`` and ``u_chan2``, widened and reaching from the port
+rows to the north edge, so that the cuts carry the port list alone. The SRAM
+stack stands at the column's south end, above the port rows, and the steering
+path, the configuration registers and the merges stand in the column's north
+end under the requester pins, with the reorder buffers in the strip between the
+SRAMs.
+
+The sizing script steps the partition's width and the column's width over the
+1.728 um grid, keeps the outline at 2:1 and within 100,000 um2, the partitions
+at 68%, the channels between neighbours at one grid step, the channel above the
+row at 12 um and the band at least 4 um, and asks the column for rows enough for
+its logic at 75%: 6,448 um2 with scan by the cone areas. The width nearest 62%
+is::
+
+   w_chan = 91.584 um (53 steps), h_chan = 192.780 um (68.0%)
+   w_col = 57.024 um (33 steps), W = 433.728 um, H = 216.864 um (94,060 um2)
+   h_band = 4.644 um, column rows 9,361 um2, all rows 11,901 um2, u_top = 61.3%
+
+The floorplan check measures 62.4% of the rows on the built floorplan.
+
+A band of 4.6 um has few tracks, so the partition's M6 corridor grows to 32.4
+um. At each cut beside the column the channel gives about 506 tracks (156 on M2,
+200 on M4 and 150 on M6), the band about 175 and the corridor 405 on M6, 1,086
+in all, against 809 and 784 from the port list. The requester pins must stand
+over the column for the cuts to carry nothing more: 660 pins need every M5
+track over its 57 um, against 96 um at every second track. The band holds one
+M6 supply pair in its middle, and the column keeps its stacks to M7.
+
+Six runs of this arrangement were judged at global route (floorplan attempts at
+62%, second record). The nearest (requester pins on every track over the column,
+the column's units held to it by regions for the global placement, the placer's
+own buffering left out) overflowed 2,800 tracks before the tree and 3,224 after
+it, with cut counts of 765, 1,174, 1,270 and 923. Its timing at global route
+after the tree was -204 ps (TNS -69 ns) on the request lanes to ``u_chan0`` and
+``u_chan3`` and on the outer completion lanes' handshake with their merges, and
+the tree was 16 levels deep (745 ps at SS to one leaf). Its detailed route did
+not converge (163,560 violations after the first pass, 285,762 after the
+second), in the band and the column's north end. Holding the completion lanes in
+the column as well overflowed the column (66,944), and pins at every second
+track made the first pass worse (1.39 million violations).
+
+Outcome
+~~~~~~~
+
+The three attempts miss 62%. The band attempt is limited by the steering path,
+which is larger than the band under the requester pins and spreads over the
+inner cuts. The column attempt carries the cuts but puts 69% of the column's
+rows under the top's most connected logic before any repair, and at 62% the
+rows that remain beside it are too few to take the lanes, the repair buffers
+and the turns of the port list into the column. The top keeps release 1.0's
+floorplan (30.24 um band, 39.0%, 104,845 um2).
 
 Pins and facing
 ~~~~~~~~~~~~~~~
@@ -1406,8 +1526,10 @@ Known weaknesses
   pulse against the controller handshake that frees the entry. The ``corners``
   run holds the design to the measured four core edges from that handshake to
   the requester's ready.
-- CI takes about 34 minutes on this machine against the 30 aimed at (run of
-  2026-12-24, CI record). The layout and the top's routed checks alone take 29.
+- CI's run of commit fe0b732 took 26 min 12 s, within the 30 aimed at, but a
+  clean clone on this machine under load took 34 (CI record). The layout and
+  the top's routed checks alone take 29 there, so a slower CI machine would
+  miss the aim.
 - The kit's register-file view carries no macro flag, and the layout reads a
   run-time copy that adds it, so that the constraints' clock-arrival helper
   leaves the register files out of the port references, as the sign-off tool does.

@@ -44,14 +44,16 @@ CI, ``make -j2 ci``           3bd5a38     CI's machine          44 min 0 s
 clean clone, ``-j5``, first   354f4b2     11 to 15 (with a      42 min 13 s
                                           mutant check beside)
 clean clone, ``-j5``          12fe8b4     5.8 to 13.6           34 min 26 s
+CI, ``make -k -j5 ci``        fe0b732     CI's machine          26 min 12 s
 ============================  ==========  ====================  ============
 
-The target of about 30 minutes is missed by four. The layout and the top's routed checks alone
-take 29 minutes, and inside those checks the routing tiles run one after another at four threads,
-so more cores do not shorten them. The partition's routed checks at three cores took 18.8 minutes,
-against 5.8 with the whole machine, and they now end the run. The side work comes to about 65
-minutes over the two side chains, so with these core counts both cannot end under about 32. Not
-tried: more cores for the partition's routed checks at the cost of the source checks.
+On this machine the target of about 30 minutes is missed by four; CI's own run of fe0b732 took 26
+minutes. The layout and the top's routed checks alone take 29 minutes, and inside those checks the
+routing tiles run one after another at four threads, so more cores do not shorten them. The
+partition's routed checks at three cores took 18.8 minutes, against 5.8 with the whole machine, and
+they now end the run. The side work comes to about 65 minutes over the two side chains, so with
+these core counts both cannot end under about 32. Not tried: more cores for the partition's routed
+checks at the cost of the source checks.
 
 The chain order holds only for the steps now in CI. A step added outside a chain would run beside
 the others with its own threads.

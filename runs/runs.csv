@@ -44,3 +44,12 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-24 record top,hlb_top,sign-off (full),9fd0ce4,12.9,0,15.5,not read,0,9297,69083,SIGNOFF OPEN (outline goal); figures recorded; partition's run of the same GDS taken for levels
 2026-12-24 release partition,hlb_chan,sign-off (release),1af78f9,8.4,0,3.8,not read,0,13698,73721,SIGNOFF PASS under the release bars; 28 passed
 2026-12-24 release top,hlb_top,sign-off (release),1af78f9,12.9,0,15.5,not read,0,9297,69083,SIGNOFF FAIL under the release bars on the outline goal alone (listed); 29 passed
+2026-12-24 floorplan 62 band grid,hlb_top,global route of the placement,d646104 with flow/attempts/band_grid.patch,-200.5,-26918,not read,15725,not run,not read,not read,SS ideal clocks; placement +17.0 ps; 63.6% of the rows; cut counts 1298 1286 1433 1083
+2026-12-24 floorplan 62 column 3a,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch (not kept),-178.5,-127941,not read,20893,not run,not read,not read,SS ideal clocks; placement +31.4 ps; 63.2% of the rows; 43.2 um column
+2026-12-24 floorplan 62 column 3b,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch (not kept),-204.8,-54431,not read,79405,not run,not read,not read,SS ideal clocks; placement +45.4 ps; 62.4% of the rows; 8717 placer buffers
+2026-12-24 floorplan 62 column 3c,hlb_top,global route of the placement,d646104 with flow/attempts/centre_column.patch,-302.5,-12408,not read,2800,not run,not read,not read,SS ideal clocks; placement +24.9 ps; 62.4% of the rows; cut counts 765 1174 1270 923
+2026-12-24 floorplan 62 column 3c routed,hlb_top,detailed route (stopped),d646104 with flow/attempts/centre_column.patch,-203.7,-69059,-50.8,3224,285762,not read,not read,after the tree and global-route repair; router diverging after its second pass; stopped
+2026-12-24 floorplan 62 column 3d,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch (not kept),-179.8,not read,not read,66944,not run,not read,not read,all lanes and captures in the column
+2026-12-24 floorplan 62 column 3e,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch (not kept),-190.1,-18193,not read,28900,not run,not read,not read,outer lanes in the column
+2026-12-24 floorplan 62 column 3f,hlb_top,detailed route (stopped),variant of flow/attempts/centre_column.patch (not kept),-279.1,not read,-76.7,28834,1385713,not read,not read,requester pins at every second track; first router pass; stopped
+2026-12-24 floorplan 62 partition 91.6 x 192.8,hlb_chan,final,d646104 with flow/attempts/centre_column.patch,-0.97,-0.97,14.03,not read,0,not read,not read,32.4 um M6 corridor; router 0 violations

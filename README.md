@@ -47,7 +47,7 @@ at 35b196d.
 | requests per core cycle | 4.0 | 4.0 (1,621 cycles of the workload run) | sign-off bench |
 | partition size | about 67,000 placed instances | 73,721 cells after the tree, repair and routing | partition's sign-off |
 | whole block | about 300,000 placed instances | 363,967 cells without fill and taps | SLVT script on the final DEFs |
-| starting utilization | 68% partition, 62% top | 69.5% partition; 39.0% top (open), 63.6% reached by a floorplan attempt that did not route | floorplan check on the final DEFs |
+| starting utilization | 68% partition, 62% top | 69.5% partition; 39.0% top (open), 62.4% and 63.6% reached by floorplan attempts that did not route | floorplan check on the final DEFs |
 | outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at both levels; 17,658 um2 partition (met), 104,845 um2 top (open) | sign-off goals item |
 | plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
 | M7 reserved for the chip network | one third | 33.2% in 38 stripes of 4 um, no wire or shape of the block in them | floorplan check on the final DEF |
@@ -68,20 +68,23 @@ Each open item stands in `signoff/pending` with its figure.
 
 - The top's outline is 104,845 um2 against the goal of 100,000 um2, and its utilization 39.0% of
   its rows against 62%. The band between the partitions and the north edge is 30 um tall because
-  of the wiring that crosses it, not because of its cells. Five floorplan attempts at the 100,000
-  um2 outline did not route: a 21.6 um M6 corridor over the partitions with the south strip's
-  rows open to the placer, then fenced for the port buffers, then with timing-driven placement, a
-  partial screen over the band's centre, and the corridor in place of the channel. The best
-  placed at +24.4 ps with 63.6% of the rows and overflowed 24,237 global-route tracks (5.3% of the
-  die). Without the band's supply via stacks, as a diagnostic, it still overflowed 12,502.
-  The run record "Top floorplan at 62%" gives the attempts, and the design plan (Floorplan,
-  Horizontal demand at 62%) the demand at each cut.
+  of the wiring that crosses it, not because of its cells. Three different attempts at the 100,000
+  um2 outline, after five trials of the first, missed: a band supply grid without stacks to M7
+  with placement by timing and routability (15,725 global-route tracks over), demand cut at its
+  source (derived: 8 of 809 wires at a cut can go without changing the specification), and the
+  top's logic in a widened centre column. The best, the column at 62.4% of the rows in a 94,060
+  um2 outline, overflowed 2,800 tracks before the tree and 3,224 after it, read -204 ps at global
+  route, and its detailed route did not converge. The cause is the top's own cell area after
+  repair (about 80% of the rows at 62%) and its steering path, which fills the rows under the
+  requester pins. The run records "Top floorplan at 62%" and "Top floorplan at 62%, second
+  record" give the attempts, and the design plan (Floorplan) the derivations. The attempts stand
+  as patches in `flow/attempts`, and `make floorplan-attempt-NAME` rebuilds one in a copy of the
+  tree through the top's global route. Release 1.0's floorplan stays the design.
 - Four mutants survive the benches, with their reasons in the run record "Surviving mutants after
   the corners run". Three move only the cycle of a clock-domain crossing within what the interface
   specification allows, and one touches a value that it leaves undefined. A fifth survivor (the
   partition's reset bypass) is proved equivalent by the project's own formal proof, run in the unit
   benches after the release commit. The sign-off tool's proof did not decide it.
-- CI takes about 34 minutes against the 30 aimed at (run record "CI in three pinned chains").
 
 Known weaknesses are listed in the design plan (Known weaknesses) and, for the chip, in the
 integration notes.
