@@ -192,7 +192,7 @@ placed-checks: place $(addprefix early-placed-,$(LEVELS))
 # FLOORPLAN ATTEMPTS
 # Each attempt at the 62% outline is a patch on the committed flow, built in a copy of the tree
 # through the top's global route (runs/, floorplan attempts at 62%).
-FLOORPLAN_ATTEMPTS = band_grid centre_column
+FLOORPLAN_ATTEMPTS = band_grid centre_column band_corridor
 floorplan-attempts: $(addprefix floorplan-attempt-,$(FLOORPLAN_ATTEMPTS))
 floorplan-attempt-%:
 	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) bash scripts/floorplan_attempt.sh $*

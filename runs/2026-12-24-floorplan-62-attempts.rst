@@ -9,6 +9,7 @@ from "Horizontal demand at 62%" on) before it ran, and each run was judged at gl
 partition rebuilt to its outline. None reached a global route without overflow, and the one
 attempt taken on to detailed routing did not converge. The top keeps the release 1.0 floorplan.
 
+A fourth run, the band grid with a corridor over half of each partition, is recorded with them.
 Every attempt is a patch on the committed flow in ``flow/attempts``, and ``make
 floorplan-attempt-NAME`` builds it in a copy of the tree through the top's global route, with its
 congestion map, picture and cut count in ``build/attempts/NAME``. Both patches were rebuilt that way
@@ -112,6 +113,18 @@ Attempts
      - 28,900 (6.4%)
      - -190.1 ps
      -
+   * - 4. band grid with a 92.9 um corridor (half of each partition)
+     - 63.6%
+     - +17.9 ps
+     - 7,954 (6.3%)
+     - -306.9 ps
+     - 1,311, 1,252, 1,438, 1,071
+   * - 4b. as 4, no placer buffering
+     - 63.6%
+     - -72.4 ps
+     - 37,606 (7.5%)
+     - -358.5 ps
+     -
    * - 3f. as 3c, requester pins at every second track
      - 62.4%
      - +20.6 ps
@@ -160,6 +173,13 @@ Overflow by layer at global route (tracks):
      - 62
      - 289
      - 706
+   * - 4
+     - 3,707
+     - 256
+     - 1,318
+     - 157
+     - 1,696
+     - 820
    * - 3d
      - 8,148
      - 23,724
@@ -208,20 +228,43 @@ pass with 163,560 violations and its second with 285,762, in the band and the co
 We stopped it. With the requester pins at every second track over 96 um (3f), the overflow rose to
 28,834 and the first pass left 1.39 million violations.
 
+Band grid with a taller corridor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first record found that the router used the 21.6 um corridor little, and the band attempt's
+overflow stood where the band's own M2 and M4 were full. A fourth run kept the band grid and gave
+the top the M6 of each partition's north half (a 92.9 um corridor). The partition routed with 0
+violations at +4.13 ps setup and +10.77 ps hold at its final stage, so it does without M6 there. The
+top's M6 demand rose from 356,886 to 369,586 tracks over a supply that grew from 736,006 to
+1,311,806, the overflow halved to 7,954 and moved into narrow columns under the band's M5 straps
+over ``u_chan1`` and ``u_chan2`` (``runs/hlb_top_congestion_62_band_corridor.png``,
+``runs/hlb_top_placed_62_band_corridor.png``), but the cut counts did not change and the worst path
+at global route grew to -306.9 ps, on the steering loop's request mask and the window rewriter's
+channel choice::
+
+   u_steer.u_steer_loop.r3_mask[43]$_DFFE_PP_/D                       900.72  1207.66  -306.94
+   u_steer.u_window_table.u_rewriter.best_channel[1]$_DFFE_PP_/D      899.55  1168.15  -268.60
+
+Leaving out the placer's own buffering, which had helped the column, made this one worse (4b:
+-72.4 ps after placement, 37,606 tracks over). The band's remaining overflow is M2 and M4 in the
+steering logic's rows, which a corridor over the partitions cannot relieve.
+
 Outcome
 -------
 
-The three attempts miss 62%. The best global route at 62% is 3c's, 2,800 tracks over before the
-tree, and it neither meets timing nor routes. The band attempt is limited by the steering path,
-larger than the band under the requester pins, which spreads over the inner cuts. The column attempt
-carries the port list and 45% to 62% more at the cuts beside the column, but holds 69% of its rows
-in the top's most connected logic before repair, and the rows left at 62% are too few to take the
-lanes, the repair buffers and the turns of the port list into the column. The top keeps the release
-1.0 floorplan, and its utilization and outline stay in signoff/pending with these figures.
+The three attempts and the fourth run miss 62%. The best global route at 62% is 3c's, 2,800 tracks
+over before the tree, and it neither meets timing nor routes. The band attempt is limited by the
+steering path, larger than the band under the requester pins, which spreads over the inner cuts. The
+column attempt carries the port list and 45% to 62% more at the cuts beside the column, but holds
+69% of its rows in the top's most connected logic before repair, and the rows left at 62% are too
+few to take the lanes, the repair buffers and the turns of the port list into the column. The top
+keeps the release 1.0 floorplan, and its utilization and outline stay in signoff/pending with these
+figures.
 
 Not done: detailed routing of any attempt but 3c and 3f (both stopped), sign-off of any attempt,
 IR drop of the new grids (judged at sign-off only), regions by the data flow at 16.85 um (derived
 infeasible), and the RTL change of attempt 2 (derived at 1% of the cut). The partition rebuilt for
 3b to 3f (91.584 x 192.780 um, 32.4 um corridor) routed with 0 violations and -0.97 ps of setup at
 its final stage; the one for attempt 1 (95.040 x 185.760 um, 21.6 um corridor) with 0 violations,
-+1.05 ps setup and +9.77 ps hold.
++1.05 ps setup and +9.77 ps hold; the one for attempt 4 (92.9 um corridor) with 0 violations, +4.13
+ps setup and +10.77 ps hold.

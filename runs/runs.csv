@@ -53,3 +53,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-24 floorplan 62 column 3e,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch (not kept),-190.1,-18193,not read,28900,not run,not read,not read,outer lanes in the column
 2026-12-24 floorplan 62 column 3f,hlb_top,detailed route (stopped),variant of flow/attempts/centre_column.patch (not kept),-279.1,not read,-76.7,28834,1385713,not read,not read,requester pins at every second track; first router pass; stopped
 2026-12-24 floorplan 62 partition 91.6 x 192.8,hlb_chan,final,d646104 with flow/attempts/centre_column.patch,-0.97,-0.97,14.03,not read,0,not read,not read,32.4 um M6 corridor; router 0 violations
+2026-12-24 floorplan 62 band corridor,hlb_top,global route of the placement,with flow/attempts/band_corridor.patch,-306.9,-72631,not read,7954,not run,not read,not read,SS ideal clocks; placement +17.9 ps; 63.6% of the rows; 92.9 um corridor; cut counts 1311 1252 1438 1071
+2026-12-24 floorplan 62 band corridor 4b,hlb_top,global route of the placement,variant of flow/attempts/band_corridor.patch (not kept),-358.5,-252584,not read,37606,not run,not read,not read,placer buffering left out; placement -72.4 ps
+2026-12-24 floorplan 62 partition 95.0 x 185.8 corridor 92.9,hlb_chan,final,with flow/attempts/band_corridor.patch,4.13,0,10.77,not read,0,not read,not read,router 0 violations

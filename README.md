@@ -74,12 +74,14 @@ Each open item stands in `signoff/pending` with its figure.
   source (derived: 8 of 809 wires at a cut can go without changing the specification), and the
   top's logic in a widened centre column. The best, the column at 62.4% of the rows in a 94,060
   um2 outline, overflowed 2,800 tracks before the tree and 3,224 after it, read -204 ps at global
-  route, and its detailed route did not converge. The cause is the top's own cell area after
-  repair (about 80% of the rows at 62%) and its steering path, which fills the rows under the
-  requester pins. The run records "Top floorplan at 62%" and "Top floorplan at 62%, second
-  record" give the attempts, and the design plan (Floorplan) the derivations. The attempts stand
-  as patches in `flow/attempts`, and `make floorplan-attempt-NAME` rebuilds one in a copy of the
-  tree through the top's global route. Release 1.0's floorplan stays the design.
+  route, and its detailed route did not converge. A fourth run, which gave the top the M6 of half
+  of each partition, halved the band's overflow to 7,954 tracks but read -307 ps. The cause is the
+  top's own cell area after repair (about 80% of the rows at 62%) and its steering path, which
+  fills the rows under the requester pins. The run records "Top floorplan at 62%" and "Top
+  floorplan at 62%, second record" give the attempts, and the design plan (Floorplan) the
+  derivations. The attempts stand as patches in `flow/attempts`, and `make floorplan-attempt-NAME`
+  rebuilds one in a copy of the tree through the top's global route. Release 1.0's floorplan stays
+  the design.
 - Four mutants survive the benches, with their reasons in the run record "Surviving mutants after
   the corners run". Three move only the cycle of a clock-domain crossing within what the interface
   specification allows, and one touches a value that it leaves undefined. A fifth survivor (the
