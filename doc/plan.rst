@@ -1075,6 +1075,7 @@ A fourth run gave the top the M6 of each partition's north half (a 92.9 um
 corridor) under the band grid. The partition routed clean without it, and the
 top's overflow halved to 7,954 tracks, in the band's M2 and M4 under the M5
 straps, but the worst path at global route grew to -307 ps on the steering loop.
+The same corridor under the centre column overflowed 15,967 tracks.
 
 The three attempts miss 62%. The band attempt is limited by the steering path,
 which is larger than the band under the requester pins and spreads over the

@@ -9,7 +9,8 @@ from "Horizontal demand at 62%" on) before it ran, and each run was judged at gl
 partition rebuilt to its outline. None reached a global route without overflow, and the one
 attempt taken on to detailed routing did not converge. The top keeps the release 1.0 floorplan.
 
-A fourth run, the band grid with a corridor over half of each partition, is recorded with them.
+Two further runs with a corridor over half of each partition, under the band and under the column,
+are recorded with them.
 Every attempt is a patch on the committed flow in ``flow/attempts``, and ``make
 floorplan-attempt-NAME`` builds it in a copy of the tree through the top's global route, with its
 congestion map, picture and cut count in ``build/attempts/NAME``. Both patches were rebuilt that way
@@ -124,6 +125,12 @@ Attempts
      - -72.4 ps
      - 37,606 (7.5%)
      - -358.5 ps
+     -
+   * - 5. as 3c, with a 96.1 um corridor (half of each partition)
+     - 62.4%
+     - -0.9 ps
+     - 15,967 (5.5%)
+     - -197.0 ps
      -
    * - 3f. as 3c, requester pins at every second track
      - 62.4%
@@ -245,21 +252,24 @@ channel choice::
    u_steer.u_steer_loop.r3_mask[43]$_DFFE_PP_/D                       900.72  1207.66  -306.94
    u_steer.u_window_table.u_rewriter.best_channel[1]$_DFFE_PP_/D      899.55  1168.15  -268.60
 
-Leaving out the placer's own buffering, which had helped the column, made this one worse (4b:
+The same corridor under the column (5, partition 91.584 x 192.780 um with a 96.1 um corridor,
+routed clean at +5.08 ps setup and +6.91 ps hold) did not help it: the top placed at -0.9 ps and
+overflowed 15,967 tracks, mostly M2 (8,546) beside the column's north end. Leaving out the placer's
+own buffering, which had helped the column, made the band run worse (4b:
 -72.4 ps after placement, 37,606 tracks over). The band's remaining overflow is M2 and M4 in the
 steering logic's rows, which a corridor over the partitions cannot relieve.
 
 Outcome
 -------
 
-The three attempts and the fourth run miss 62%. The best global route at 62% is 3c's, 2,800 tracks
-over before the tree, and it neither meets timing nor routes. The band attempt is limited by the
-steering path, larger than the band under the requester pins, which spreads over the inner cuts. The
-column attempt carries the port list and 45% to 62% more at the cuts beside the column, but holds
-69% of its rows in the top's most connected logic before repair, and the rows left at 62% are too
-few to take the lanes, the repair buffers and the turns of the port list into the column. The top
-keeps the release 1.0 floorplan, and its utilization and outline stay in signoff/pending with these
-figures.
+The three attempts and the two further runs miss 62%. The best global route at 62% is 3c's, 2,800
+tracks over before the tree, and it neither meets timing nor routes. The band attempt is limited by
+the steering path, larger than the band under the requester pins, which spreads over the inner cuts.
+The column attempt carries the port list and 45% to 62% more at the cuts beside the column, but
+holds 69% of its rows in the top's most connected logic before repair, and the rows left at 62% are
+too few to take the lanes, the repair buffers and the turns of the port list into the column. The
+top keeps the release 1.0 floorplan, and its utilization and outline stay in signoff/pending with
+these figures.
 
 Not done: detailed routing of any attempt but 3c and 3f (both stopped), sign-off of any attempt,
 IR drop of the new grids (judged at sign-off only), regions by the data flow at 16.85 um (derived

@@ -56,3 +56,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-24 floorplan 62 band corridor,hlb_top,global route of the placement,with flow/attempts/band_corridor.patch,-306.9,-72631,not read,7954,not run,not read,not read,SS ideal clocks; placement +17.9 ps; 63.6% of the rows; 92.9 um corridor; cut counts 1311 1252 1438 1071
 2026-12-24 floorplan 62 band corridor 4b,hlb_top,global route of the placement,variant of flow/attempts/band_corridor.patch (not kept),-358.5,-252584,not read,37606,not run,not read,not read,placer buffering left out; placement -72.4 ps
 2026-12-24 floorplan 62 partition 95.0 x 185.8 corridor 92.9,hlb_chan,final,with flow/attempts/band_corridor.patch,4.13,0,10.77,not read,0,not read,not read,router 0 violations
+2026-12-24 floorplan 62 column corridor,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch with a 96.1 um corridor (not kept),-197.0,-35745,not read,15967,not run,not read,not read,SS ideal clocks; placement -0.9 ps; partition final +5.08 ps setup +6.91 ps hold
