@@ -2,20 +2,19 @@ Top floorplan at 62%, second record
 ===================================
 
 The top still uses 39.0% of its rows against 62%, in an outline of 104,845 um2 against the goal of
-100,000. After the five attempts of the first record we tried the three directions that it named:
-a band grid without stacks to M7 with placement by timing and routability, demand cut at its
-source, and the top's logic in a widened centre column. Each was derived in the plan (Floorplan,
-from "Horizontal demand at 62%" on) before it ran, and each run was judged at global route on the
-partition rebuilt to its outline. None reached a global route without overflow, and the one
-attempt taken on to detailed routing did not converge. The top keeps the release 1.0 floorplan.
+100,000. After the five attempts of the first record we tried the three directions that it named: a
+band grid without stacks to M7 with placement by timing and routability, demand cut at its source,
+and the top's logic in a widened centre column. The plan gives the derivation of each (Floorplan,
+from "Horizontal demand at 62%" on), and each run was judged at global route on the partition
+rebuilt to its outline. None reached a global route without overflow, and the two runs taken on to
+detailed routing did not converge. The top keeps the release 1.0 floorplan.
 
 Two further runs with a corridor over half of each partition, under the band and under the column,
-are recorded with them.
-Every attempt is a patch on the committed flow in ``flow/attempts``, and ``make
-floorplan-attempt-NAME`` builds it in a copy of the tree through the top's global route, with its
-congestion map, picture and cut count in ``build/attempts/NAME``. Both patches were rebuilt that way
-from the commit that holds them and gave the figures below again (band grid: 15,725 tracks;
-centre column: see the table).
+are recorded with them. The attempts that are kept stand as patches on the committed flow in
+``flow/attempts``, and ``make floorplan-attempt-NAME`` builds one in a copy of the tree through the
+top's global route, with its congestion map, picture and cut count in ``build/attempts/NAME``. The
+three patches (band grid, centre column as 3c, band corridor as 4) were rebuilt that way from the
+commits that hold them and gave the same figures again (15,725, 2,800 and 7,954 tracks over).
 
 What the top adds
 -----------------
@@ -225,15 +224,15 @@ Its worst paths at global route were the completion lanes' one-cycle handshake w
    g_lane[0].u_lane.tail_valid$_DFF_PN0_/D   884.00   995.43  -111.43 (VIOLATED)
 
 Holding the lanes in the column (3d) mended that path but overflowed the column's vertical layers
-(``runs/hlb_top_congestion_62_column_lanes.png``),
-and holding the outer lanes alone (3e) overflowed the channel beside it. 3c went on through the
-tree and the route stage: the tree stage closed at +38.0 ps setup and +10.0 ps hold, but the tree
-was 16 levels deep (the reset synchronizer's leaf at 745 ps at SS), global route after the tree
-read -203.7 ps after repair with TNS -69 ns on the request lanes to ``u_chan0`` and ``u_chan3``
-(-140 to -190 ps) and the outer lanes' handshake (-200 ps), and the detailed router ended its first
-pass with 163,560 violations and its second with 285,762, in the band and the column's north end.
-We stopped it. With the requester pins at every second track over 96 um (3f), the overflow rose to
-28,834 and the first pass left 1.39 million violations.
+(``runs/hlb_top_congestion_62_column_lanes.png``), and holding the outer lanes alone (3e) overflowed
+the channel beside it. 3c went on through the tree and the route stage: the tree stage closed at
++38.0 ps setup and +10.0 ps hold, but the tree was 16 levels deep (the reset synchronizer's leaf at
+745 ps at SS), global route after the tree read -203.7 ps after repair with TNS -69 ns on the
+request lanes to ``u_chan0`` and ``u_chan3`` (-140 to -190 ps) and the outer lanes' handshake (-200
+ps), and the detailed router ended its first pass with 163,560 violations and its second with
+285,762, in the band and the column's north end. We stopped it. With the requester pins at every
+second track over 96 um (3f), the overflow rose to 28,834 and the first pass left 1.39 million
+violations.
 
 Band grid with a taller corridor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,12 +251,12 @@ channel choice::
    u_steer.u_steer_loop.r3_mask[43]$_DFFE_PP_/D                       900.72  1207.66  -306.94
    u_steer.u_window_table.u_rewriter.best_channel[1]$_DFFE_PP_/D      899.55  1168.15  -268.60
 
-The same corridor under the column (5, partition 91.584 x 192.780 um with a 96.1 um corridor,
-routed clean at +5.08 ps setup and +6.91 ps hold) did not help it: the top placed at -0.9 ps and
-overflowed 15,967 tracks, mostly M2 (8,546) beside the column's north end. Leaving out the placer's
-own buffering, which had helped the column, made the band run worse (4b:
--72.4 ps after placement, 37,606 tracks over). The band's remaining overflow is M2 and M4 in the
-steering logic's rows, which a corridor over the partitions cannot relieve.
+The same corridor under the column (5, partition 91.584 x 192.780 um with a 96.1 um corridor, routed
+clean at +5.08 ps setup and +6.91 ps hold) did not help it: the top placed at -0.9 ps and overflowed
+15,967 tracks, mostly M2 (8,546) beside the column's north end. Leaving out the placer's own
+buffering, which had helped the column, made the band run worse (4b: -72.4 ps after placement,
+37,606 tracks over). The band's remaining overflow is M2 and M4 in the steering logic's rows, which
+a corridor over the partitions cannot relieve.
 
 Outcome
 -------
@@ -271,10 +270,10 @@ too few to take the lanes, the repair buffers and the turns of the port list int
 top keeps the release 1.0 floorplan, and its utilization and outline stay in signoff/pending with
 these figures.
 
-Not done: detailed routing of any attempt but 3c and 3f (both stopped), sign-off of any attempt,
-IR drop of the new grids (judged at sign-off only), regions by the data flow at 16.85 um (derived
-infeasible), and the RTL change of attempt 2 (derived at 1% of the cut). The partition rebuilt for
-3b to 3f (91.584 x 192.780 um, 32.4 um corridor) routed with 0 violations and -0.97 ps of setup at
-its final stage; the one for attempt 1 (95.040 x 185.760 um, 21.6 um corridor) with 0 violations,
-+1.05 ps setup and +9.77 ps hold; the one for attempt 4 (92.9 um corridor) with 0 violations, +4.13
-ps setup and +10.77 ps hold.
+Not done: detailed routing of any attempt but 3c and 3f (both stopped), sign-off of any attempt, IR
+drop of the new grids (only a sign-off run measures it, and none ran), regions by the data flow at
+16.85 um (derived infeasible), and the RTL change of attempt 2 (derived at 1% of the cut). The
+partition rebuilt for 3b to 3f (91.584 x 192.780 um, 32.4 um corridor) routed with 0 violations and
+-0.97 ps of setup at its final stage; the one for attempt 1 (95.040 x 185.760 um, 21.6 um corridor)
+with 0 violations, +1.05 ps setup and +9.77 ps hold; the one for attempt 4 (92.9 um corridor) with 0
+violations, +4.13 ps setup and +10.77 ps hold.
