@@ -45,6 +45,7 @@ clean clone, ``-j5``, first   354f4b2     11 to 15 (with a      42 min 13 s
                                           mutant check beside)
 clean clone, ``-j5``          12fe8b4     5.8 to 13.6           34 min 26 s
 CI, ``make -k -j5 ci``        fe0b732     CI's machine          26 min 12 s
+clean clone, ``-j5``          d7d3189     alone on the machine  32 min 30 s
 ============================  ==========  ====================  ============
 
 On this machine the target of about 30 minutes is missed by four; CI's own run of fe0b732 took 26
