@@ -186,6 +186,41 @@ Overflow by layer at global route (tracks):
      - 157
      - 1,696
      - 820
+   * - 3a
+     - 12,097
+     - 568
+     - 3,551
+     - 295
+     - 3,411
+     - 971
+   * - 3b
+     - 31,341
+     - 11,838
+     - 10,398
+     - 7,557
+     - 11,065
+     - 7,206
+   * - 3e
+     - 12,438
+     - 2,802
+     - 4,644
+     - 1,597
+     - 4,516
+     - 2,903
+   * - 3f after the tree
+     - 15,216
+     - 1,808
+     - 4,282
+     - 1,061
+     - 3,936
+     - 2,531
+   * - 5
+     - 8,546
+     - 1,040
+     - 2,312
+     - 535
+     - 1,731
+     - 1,803
    * - 3d
      - 8,148
      - 23,724
