@@ -2,7 +2,9 @@ Scup-HLB design review
 ======================
 
 The plan was reviewed twice from the requirements and the plan alone, once
-before any design work and again after the floorplan and reset changes. Each
+before any design work and again after the floorplan and reset changes. The
+latency ECO of release 1.1 was reviewed from the requirements, the interface
+specification and its own plan before its patch was written. Each
 finding came with a case worked through the plan that showed the fault, and the
 plan was changed for it. Faults that a unit testbench found in the RTL are
 listed after the reviews. The design plan and the interface specification state
@@ -215,6 +217,64 @@ Second review
      - Run: flat timing in capture mode at SS and FF on both routed
        netlists with their extracted parasitics passes, every clock pair
        timed (clock-pair table, release runs of 2026-12-24).
+
+Latency ECO review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Neither age flop had a reset. In four-state simulation ``age_toggle``
+       and ``age_mark`` start unknown, the issue writes ``age_mark`` with an
+       unknown toggle, and ``aged`` stays unknown, so the first completion's
+       latency, then ``lat_avg``, the score and the requesters' ready become
+       unknown.
+     - high
+     - ``age_toggle`` is cleared by the core reset and toggles only while its
+       entry is pending, so every issue writes ``age_mark`` with a known 0.
+     - Run: the gate-level four-state run after reset on the ECO's netlists.
+   * - 2
+     - The interface specification still gave the field as the latency
+       modulo 65,536 for a command held past 65,535 cycles, so a bench written
+       from it expects 0 at 65,536 cycles where the ECO gives 255.
+     - medium
+     - The completion record, the score's ``lat``, the plan's completion side
+       and its known weaknesses give min(255, L) from release 1.1 on.
+     - Run: the partition port bench's ``latency_wrap`` test.
+   * - 3
+     - The plan named no test, and its long case (200,000 cycles) saturates
+       in release 1.0 as well. A flag that flips on every second wrap passes
+       it but gives 100 at 131,172 cycles, and no case reached the edge that
+       sets the flag.
+     - medium
+     - Directed cases at 65,535 and 65,536 cycles from an issue at 0x0000, at
+       32,768 and 32,769 from issues on the wrap edges, a tag reused on a wrap
+       edge, and 131,172 cycles.
+     - Run: the partition port bench's ``latency_wrap`` test, on every local
+       channel.
+   * - 4
+     - The tables are full: the issue fields of one table alone are 187 um2 of
+       scan flops, so the plan's room beside each entry rests on nothing.
+     - low
+     - New cells are legalized around locked start cells wherever sites are
+       free, and the ECO reports how far they moved. Slack and router
+       violations of the routed ECO judge the result.
+     - Run: the ECO stage (release 1.1 record).
+   * - 5
+     - The new flops lengthen the partition's ``clk_div2`` chains, and a new
+       flop after a chain's last flop would change what drives a scan output.
+     - low
+     - A new flop goes in only after a flop whose output feeds a next chain
+       member, so no scan output changes its driver. The chain lengths are
+       given to chip test as a change.
+     - Run: scan shift through every chain on the ECO's netlists.
 
 Found by the unit testbenches
 -----------------------------

@@ -595,9 +595,10 @@ stays high.
      - completion info (``pc_cpl[39:8]``)
 
 Note that the latency includes the time a command waits for
-``pc{p}_cmd_ready``. It is taken from a 16-bit ``clk_div2`` count, so a command
-outstanding for more than 65,535 ``clk_div2`` cycles reports its latency
-modulo 65,536, saturated at 255.
+``pc{p}_cmd_ready``. From release 1.1 the field is min(255, L) for a command
+outstanding L ``clk_div2`` cycles, however long. Release 1.0 takes it from a
+16-bit ``clk_div2`` count, so there a command outstanding for more than 65,535
+cycles reports L modulo 65,536, saturated at 255.
 
 Configuration ring
 ------------------

@@ -384,9 +384,9 @@ Completion side
 
 - The issue time is a 16-bit ``clk_div2`` count, one counter per partition. The
   latency counts ``clk_div2`` edges from the edge that loads ``pc_cmd`` to the
-  edge that captures ``pc_cpl``. It saturates at 255 in the record, but the
-  count wraps for a command outstanding for more than 65,535 cycles (see Known
-  weaknesses).
+  edge that captures ``pc_cpl`` and saturates at 255 in the record. In release
+  1.0 the count wraps for a command outstanding for more than 65,535 cycles;
+  release 1.1 adds an age flag to each entry (see Latency ECO).
 - A completion for a tag with no command awaiting completion is dropped and
   counted, and it raises no ``top_done``.
 - The outstanding-tag count of the score takes issues and frees one
@@ -1447,6 +1447,145 @@ four requesters on one bank group. Both pass, and the old prefix rule and a
 controller that keeps its commands through reset fail in them as they should
 (run of 2026-12-22).
 
+Latency ECO
+-----------
+
+Release 1.0 takes a completion's latency as ``now - issue time`` in 16 bits
+and saturates it at 255. A command held by its controller past a wrap of
+``now`` therefore reports its true latency modulo 65,536, and a channel that
+stops completing for more than 125 us scores as a fast one. Release 1.1
+changes only this: the record's latency field and the ``lat`` that the moving
+average takes equal min(255, L), where L is the command's true latency in
+``clk_div2`` cycles, for any L. The change is an ECO on release 1.0's routed
+partition. Release 1.0's RTL, constraints and scripts stay as they are, and
+the RTL, model and bench changes are patches in ``eco/`` that make applies to a
+copy of the tree.
+
+Logic
+~~~~~
+
+A per-entry flag, ``aged``, records that the command has been outstanding for
+at least 32,769 cycles. It is set on the second change of ``now[15]`` after the
+issue edge, which comes 32,769 to 65,536 cycles after it. Any L from 256 on
+saturates, so the flag may be set anywhere between 256 and 65,536 cycles, and
+``now - issue time`` is exact below 65,536.
+
+- A wrap event is the edge at which ``now[14:0]`` goes from all ones to 0. It
+  sets ``aged`` of a pending entry when ``now[15]`` before the edge differs
+  from the entry's ``issued[15]``, since ``now[15]`` then takes the value that
+  it had at issue for the first time again. The first change after the issue
+  edge gives the other value and sets nothing.
+- The flag is kept as two flops, ``age_toggle`` on the ungated ``clk_div2``
+  and ``age_mark`` on the entry's issue clock gate, with ``aged = age_toggle ^
+  age_mark``. ``age_toggle`` flips on a wrap event that sets a clear flag, and
+  ``age_mark`` takes the same next value at the issue edge, so the flag is 0
+  after every issue whatever the wrap does in that cycle. This keeps the issue
+  decode (``issue_hit``), the partition's latest path, out of the new logic:
+  both flops read only registers.
+- ``age_toggle`` is cleared by the core reset and toggles only while the entry
+  is pending. Until its first issue an entry's ``age_mark`` is unknown in
+  simulation, and the issue edge then writes ``age_mark`` with the cleared
+  ``age_toggle``, so four-state simulation sees no unknown flag on an issued
+  tag.
+- ``aged_q`` takes ``aged`` of the completion's tag at the edge that takes
+  ``latency_q``, by a 32-to-1 mux on the port's tag bits beside the issue-time
+  mux. The completion's latency becomes ``latency_q | {8{aged_q}}``, which
+  feeds both the entry's latency field and the moving average, so the two
+  always agree.
+- A completion in the cycle in which the flag is set takes ``aged_q`` = 0 and
+  ``now`` one short of the second change, so L is at most 65,535 and the
+  16-bit difference is exact.
+
+Nothing that the ports or the ring show changes for L below 65,536. A core
+reset in mid-command drops the command as in release 1.0, and the next issue
+of its tag clears the flag.
+
+Cells and place
+~~~~~~~~~~~~~~~
+
+From the release netlist and the cells' areas in the kit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Logic, per partition
+     - Cells
+     - Area (um2)
+     - Placed near
+   * - 128 entries: a scan flop, a reset flop with its scan mux and about
+       four gates each
+     - 896
+     - 164
+     - the entry's issue-field flops
+   * - 4 tables: ``aged`` mux, ``aged_q``, wrap decode, 8 OR gates
+     - 160
+     - 14
+     - ``latency_q``
+   * - 4 moving averages: cones copied from the new netlist
+     - 510
+     - 50
+     - ``lat_avg``
+   * - Removed: the old moving-average cones and the latency bits' buffers
+     - about 560
+     - about 55
+     - (removed)
+
+About 1,570 cells and 228 um2 come in before repair and about 560 cells and 55
+um2 go, so the partition's cell area grows from 13,698 to about 13,870 um2 of
+its 17,658 um2 of rows (77.6% to 78.5% without fill). The tables are dense:
+the issue fields of one table alone are 187 um2 of scan flops, so the new
+cells do not all fit beside their entries. Every start cell is locked, new
+cells go to the centre of the pins that they connect, and the legalizer moves
+them to the nearest free sites. The ECO reports how far it moved them, and its
+route is judged by slack and router violations.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The 256 new flops join existing leaf nets: each ``age_toggle`` takes the clock
+and clear nets of the nearest reset flop of its table on ``clk_div2``, and
+each ``age_mark`` the clock net of its own entry's issue-field flops. No clock
+buffer is added or moved. The flops are scan flops stitched into the chain of
+the nearest flop on the same clock net, right after it and never at a chain's
+end, so no scan output changes its last flop. The three ``clk_div2`` chains of
+each partition grow from about 4,524 flops to about 4,610 and no chain changes
+clock. The chain lengths are a hand-off change for chip test.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+- Synthesis of the patched RTL with release 1.0's script and constraints.
+- Each register's next state is compared with release 1.0's netlist by
+  simulation of its cone over 1,024 random values of the registers and ports
+  that bound it. Registers that differ or are new get their cones copied from
+  the new netlist into the routed database, mapped at registers by name and at
+  ports by the port buffers. Gates left without loads are swept.
+- The equivalence proofs then show the result equal to the patched RTL and to
+  the new netlist, so the comparison by simulation only chooses what is
+  copied.
+- Start cells are locked and held from sizing while the new cells are
+  legalized. Repair sizes new cells and buffers the nets that reach them.
+  Nets whose pins changed lose their wires, and the router takes them again
+  incrementally. Fill, GDS and the partition's views follow as in release 1.0.
+
+The ECO's own targets, from these figures with a quarter more for repair: at
+most 2,000 cells added and 800 removed, no start cell moved, and at most 4,000
+nets rerouted. The frozen table keeps ports, pins, pin order, outline, the
+place of every start cell and the clock tree, except the removed cells and the
+new flops.
+
+Tests
+~~~~~
+
+The partition port bench holds completions back on every local channel for
+254, 255, 256, 65,535, 65,536, 65,791 and 131,172 cycles, issues at ``now`` of
+0x0000, 0x7FFF and 0xFFFF with L of 32,768, 32,769, 65,535 and 65,536, reuses a
+tag on a wrap edge and at once after its free, completes on the edge that sets
+the flag, and resets the core in mid-command. Release 1.0 fails the cases at
+65,536 and 131,172. The top bench's patch holds one completion past the wrap
+and checks its record at the requester port.
+
 Known risks
 -----------
 
@@ -1486,9 +1625,10 @@ Known weaknesses
   address byte and its data byte at the top node, since the mask comes through a
   core and ``clk_cfg`` handshake. A ring master that sends them closer reads a
   stale mask. A mirror of the table in ``clk_cfg`` would remove the rule.
-- The issue time is a 16-bit ``clk_div2`` count. A command outstanding for more
-  than 65,535 ``clk_div2`` cycles reports its latency modulo 65,536, saturated
-  at 255, and so may feed a short latency into the score.
+- In release 1.0 the issue time is a 16-bit ``clk_div2`` count, so a command
+  outstanding for more than 65,535 ``clk_div2`` cycles reports its latency
+  modulo 65,536, saturated at 255, and may feed a short latency into the score.
+  Release 1.1 removes this (see Latency ECO).
 - A bank reads full for one extra ``clk_div2`` cycle when an issue and a
   completion to it meet at a count of 7, which can delay a command by one
   cycle.
