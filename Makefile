@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 include flow/hlb_chan/config.mk flow/hlb_top/config.mk
-include tools/tools.mk tools/handoff.mk
+include tools/tools.mk tools/handoff.mk tools/eco.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 RTL_FILES_hlb_chan := $(call design_files,hlb_chan)
