@@ -22,7 +22,17 @@ proc eco_inst {name} {
   return $inst
 }
 
+# The database keeps a netlist's hierarchical names with their brackets escaped, and so must a new
+# cell or net, or the netlist, the parasitics and the DEF name it differently.
+proc eco_escape {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc eco_create {master_name name} {
+  set name [eco_escape $name]
   set inst [odb::dbInst_create $::eco_block [eco_master $master_name] $name]
   if {$inst == "NULL"} {
     error "eco: instance $name could not be created"
@@ -38,7 +48,7 @@ proc eco_output_net {inst pin} {
   }
   set net [$iterm getNet]
   if {$net == "NULL"} {
-    set net [odb::dbNet_create $::eco_block "[$inst getName]_$pin"]
+    set net [odb::dbNet_create $::eco_block [eco_escape "[$inst getName]_$pin"]]
     $iterm connect $net
   }
   return $net
@@ -92,7 +102,7 @@ proc eco_register {name kind candidates} {
   } else {
     set flop [eco_create DFFASRHQNx1_ASAP7_75t_R $name]
     set mux [eco_create AO22x1_ASAP7_75t_R "${name}_scan_mux"]
-    set data [odb::dbNet_create $::eco_block "${name}_scan_d"]
+    set data [odb::dbNet_create $::eco_block [eco_escape "${name}_scan_d"]]
     [$mux findITerm Y] connect $data
     [$flop findITerm D] connect $data
   }
