@@ -75,8 +75,12 @@ eco-views: $(ECO_CHAN)/6_final.odb build/hlb_top/7_eco.odb
 eco: eco-views
 
 # BENCHES OF THE PATCHED COPY
+# The partition port bench with its latency_wrap test, the model's self-test and the top bench's
+# latency_wrap run, which the sign-off tool's bench list has no room for
 eco-benches: eco-tree
-	$(MAKE) --no-print-directory -C $(ECO_TREE) unit-benches
+	cd $(ECO_TREE) && tests/chan/run.sh
+	cd $(ECO_TREE) && $(PYTHON) -m model.selftest
+	cd $(ECO_TREE) && tests/top/run.sh +test=latency_wrap
 
 # SIGN-OFF OF THE ECO'D BLOCK
 # Both ECO configurations from this tree, the partition first since the top reads its verdict, into
