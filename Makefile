@@ -13,7 +13,7 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-side targets coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-base signoff-side targets eco-picture coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
@@ -236,8 +236,9 @@ signoff-runs: gds
 
 # The proofs, the gate-level runs and the hand-off views read only the routed databases, so they
 # run beside the sign-off runs at their own pinned threads. Flat timing and the clock trees read the
-# sign-off runs' parasitics, and the targets their reports.
-signoff: gds
+# sign-off runs' parasitics, and the targets their reports. This signs off release 1.0's layouts;
+# make signoff signs off release 1.1, the ECO'd block, with the same steps (tools/eco.mk).
+signoff-base: gds
 	@$(MAKE) --no-print-directory signoff-side > build/signoff_side.log 2>&1 & side=$$!; \
 	status=0; for step in signoff-runs flat-timing clock-trees targets; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
@@ -249,6 +250,16 @@ signoff-side:
 	@status=0; for step in equivalence gate-sim handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status
+
+# RELEASE 1.1
+# Release 1.0 built, the ECO applied and both ECO configurations signed off with every own script
+signoff: eco-signoff
+
+# Start cells in grey, the cells that the ECO added in red and the places of those it removed in blue
+eco-picture: runs/hlb_chan_eco_cells.png
+runs/hlb_chan_eco_cells.png: build/hlb_chan/final.def $(ECO_CHAN)/6_final.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start build/hlb_chan/final.def --final $(ECO_CHAN)/final.def \
+	  $(addprefix --lef ,$(wordlist 2,4,$(KIT_LEFS))) --out $@
 
 # TARGETS
 # What sign-off does not measure, on the routed levels and the reports of both levels' full sign-off runs.
