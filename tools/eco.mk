@@ -24,13 +24,17 @@ build/eco/tree.inputs: FORCE
 	@{ git ls-files -z --cached --others --exclude-standard | xargs -0 sha256sum; sha256sum $(ECO_PATCHES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The copy is patched in a staging folder and then synchronised by content, so that a run that reads
+# the copy never finds an unchanged file missing.
 $(ECO_TREE)/.patched: build/eco/tree.inputs
-	mkdir -p $(ECO_TREE)
-	find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO_TREE)
+	rm -rf build/eco/staging
+	mkdir -p build/eco/staging $(ECO_TREE)
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t build/eco/staging
 	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; patch -p1 -s -d $(ECO_TREE) < $$patch || exit 1; \
+	  echo "applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d build/eco/staging < $$patch || exit 1; \
 	done
+	rsync -rlc --delete --exclude /build --exclude /.patched build/eco/staging/ $(ECO_TREE)/
+	rm -rf build/eco/staging
 	touch $@
 
 eco-tree: $(ECO_TREE)/.patched
@@ -85,8 +89,8 @@ eco-benches: eco-tree
 # SIGN-OFF OF THE ECO'D BLOCK
 # Both ECO configurations from this tree, the partition first since the top reads its verdict, into
 # the copy's sign-off folders; then the copy's own scripts on the ECO'd block. ECO_SIGNOFF_FLAGS
-# passes --record or --release.
-ECO_SIGNOFF_FLAGS ?=
+# passes --record or --release, and takes SIGNOFF_FLAGS by default.
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco-signoff-runs: eco
 	@status=0; for level in hlb_chan hlb_top; do \
 	  signoff run signoff/$${level}_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_TREE)/build/signoff/$$level || status=1; \
