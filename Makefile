@@ -299,3 +299,7 @@ early: synth
 	@status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early build/$$level/synth.v --out build/signoff-early-$$level || status=1; \
 	done; exit $$status
+
+# In the ECO's patched copy, make also reads the rule that keeps the copy's routed databases as they
+# are (tools/eco.mk passes ECO_COPY_RULES); it comes last, so that its recipe stands.
+-include $(ECO_COPY_RULES)
