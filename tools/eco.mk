@@ -8,10 +8,10 @@ ECO_CHAN = $(ECO_TREE)/build/hlb_chan
 ECO_TOP = $(ECO_TREE)/build/hlb_top
 # Release 1.0's files that the ECO'd block shares, as the copy's scripts name them
 ECO_SHARED_CHAN = 2_floorplan.def 3_place.def
-ECO_SHARED_TOP = synth.v 2_floorplan.def 3_place.def 6_final.odb 7_eco.odb final.def final.v
-# The copy's make must not rebuild what the ECO made or what release 1.0 gave it
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) -o build/hlb_chan/6_final.odb -o build/hlb_top/7_eco.odb \
-  -o build/hlb_top/6_final.odb
+ECO_SHARED_TOP = 2_floorplan.def 3_place.def 6_final.odb 7_eco.inputs 7_eco.odb final.def final.v
+# The copy's make must not rebuild what the ECO made or what release 1.0 gave it (flow/eco_copy.mk).
+# A variable on the command line reaches every make below it.
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_COPY_RULES=flow/eco_copy.mk
 
 .PHONY: eco-frozen eco eco-tree eco-views eco-benches eco-signoff-runs eco-signoff eco-side
 .PRECIOUS: build/eco/tree.inputs
@@ -70,10 +70,11 @@ eco-frozen: $(ECO_CHAN)/6_final.odb scripts/eco_frozen.py
 
 # VIEWS AND GDS OF THE ECO'D BLOCK
 # Release 1.0's top is linked in unchanged, and its GDS is merged again with the ECO'd partition's.
+# Copies, not links, so that nothing in the copy can write through to release 1.0's files.
 eco-views: $(ECO_CHAN)/6_final.odb build/hlb_top/7_eco.odb
-	@for file in $(ECO_SHARED_CHAN); do ln -sfn $(CURDIR)/build/hlb_chan/$$file $(ECO_CHAN)/$$file; done
+	@for file in $(ECO_SHARED_CHAN); do cp --remove-destination -p build/hlb_chan/$$file $(ECO_CHAN)/$$file; done
 	@mkdir -p $(ECO_TOP)
-	@for file in $(ECO_SHARED_TOP); do ln -sfn $(CURDIR)/build/hlb_top/$$file $(ECO_TOP)/$$file; done
+	@for file in $(ECO_SHARED_TOP); do cp --remove-destination -p build/hlb_top/$$file $(ECO_TOP)/$$file; done
 	$(ECO_MAKE) build/hlb_chan/views.done build/hlb_chan/final.gds build/hlb_top/final.gds
 
 eco: eco-views
@@ -91,12 +92,12 @@ eco-benches: eco-tree
 # the copy's sign-off folders; then the copy's own scripts on the ECO'd block. ECO_SIGNOFF_FLAGS
 # passes --record or --release, and takes SIGNOFF_FLAGS by default.
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-eco-signoff-runs: eco
+eco-signoff-runs:
 	@status=0; for level in hlb_chan hlb_top; do \
 	  signoff run signoff/$${level}_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_TREE)/build/signoff/$$level || status=1; \
 	done; exit $$status
 
-eco-side: eco
+eco-side:
 	$(ECO_MAKE) signoff-side
 
 eco-signoff: eco
