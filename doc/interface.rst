@@ -730,6 +730,13 @@ Unused bits of these registers read as 0. The tag error count is kept in
 ``clk_div2`` and copied to the ring register by a handshake, so a read can lag
 the latest error by one round of that handshake.
 
+A core reset clears the count but not the ring register. Until the first round
+of the handshake after the divided domains start, a read of the tag errors
+returns either the count from before the reset or 0, depending on the phase of
+the handshake when the reset came, which the ring cannot see. From 16
+``clk_cfg`` cycles after ``rst_core_n`` rises, a read returns the count since
+the reset.
+
 Where requests meet
 -------------------
 

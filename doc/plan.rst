@@ -1665,7 +1665,8 @@ Known weaknesses
   cycle in which a held configuration word crosses from ``clk_cfg``, within the
   16 cycles that the interface specification allows. Chan 22 leaves an old tag
   error count in the ring word until the first handshake round after a core
-  reset, where the specification gives no defined value. A fifth, chan 15 in
+  reset, which the interface specification allows there (Configuration ring:
+  the count before the reset or 0), so no bench can tell it from the design. A fifth, chan 15 in
   the reset bypass, is proved equivalent by the project's own formal proof with
   level-sensitive clears, which the sign-off tool's proof did not decide.
 - The interface specification does not give the edge of a partition's credit
