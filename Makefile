@@ -99,11 +99,11 @@ $(addprefix check-,$(LEVELS)): check-%: synth
 # the 15 cores and no more:
 #   layout (8)  both levels' syntheses and layout stages, then the top's routed checks (7)
 #   first (4)   unit benches, coverage, the top's source checks, the gate-level runs, the proofs, the
-#               partition's early check
+#               partition's early check, the ECO patches applied and the patched copy's benches
 #   second (3)  the partition's source checks and routed checks, the top's early check
 # Make gives a free job to whichever ready target asks first, so the chains are kept apart by order
 # and not by the job count, and -j5 leaves a job free for every layout stage.
-ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim
+ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim eco-benches
 
 # The gate-level runs pick their netlists when make reads its files, so they run in a make of
 # their own once the routed netlists exist, one run at a time.
@@ -121,6 +121,7 @@ ci-gate-sim: | check-hlb_top
 equivalence-hlb_chan: | ci-gate-sim
 equivalence-hlb_top: | equivalence-hlb_chan
 early-placed-hlb_chan: | equivalence-hlb_top
+eco-benches: | early-placed-hlb_chan
 routed-check-hlb_chan: | check-hlb_chan
 early-placed-hlb_top: | routed-check-hlb_chan
 endif
