@@ -290,9 +290,13 @@ tester shifts the ``clk_cfg`` chains on the same edges. Scan capture is
 shift. In functional use ``test_mode`` and ``scan_en`` are held low, the scan
 inputs are held and the scan outputs are not read.
 
-The block has 36 chains. None crosses a clock domain, and every chain's output
-has the polarity of its input. The lengths below are from the chain table that
-``make gate-chains`` traces from the routed netlists (*layout*).
+The block has 36 chains, and none crosses a clock domain. The lengths below are
+those of release 1.1, from the chain table that ``make gate-chains`` traces
+from the routed netlists of the ECO'd block (*layout*). The latency ECO added
+256 flops to each partition's ``clk_div2`` chains, so those three chains are
+longer than in release 1.0 (4,524, 4,524 and 4,522 flops), and two of them now
+give their input inverted at their output. Every other chain's output has the
+polarity of its input.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +321,7 @@ has the polarity of its input. The lengths below are from the chain table that
    * - 7 + 8q, 8 + 8q, 9 + 8q
      - ``u_chan{q}``
      - ``clk_div2``
-     - 4,524, 4,524, 4,522
+     - 4,625 (inverted), 4,601 (inverted), 4,604
    * - 10 + 8q
      - ``u_chan{q}``
      - ``clk_div4``
@@ -327,7 +331,7 @@ has the polarity of its input. The lengths below are from the chain table that
      - ``clk_cfg``
      - 40
 
-The longest chain takes 4,524 shift cycles, 45.2 us a load at 100 MHz. The
+The longest chain takes 4,625 shift cycles, 46.3 us a load at 100 MHz. The
 synchronizer stages, the dividers with their ``div_sync`` start register, the
 controllers' reset register and the top's phase counter are off the chains.
 
@@ -738,8 +742,9 @@ Of the design:
 - A ring read of a window mask needs at least 12 ``clk_cfg`` cycles between its
   address byte and its data byte at the top node. A ring master that sends them
   closer reads a stale mask.
-- A command outstanding for more than 65,535 ``clk_div2`` cycles reports its
-  latency modulo 65,536, and may feed a short latency into the score.
+- In release 1.0 a command outstanding for more than 65,535 ``clk_div2``
+  cycles reports its latency modulo 65,536, and may feed a short latency into
+  the score. Release 1.1 reports min(255, L) for any latency L.
 - A bank reads full for one extra ``clk_div2`` cycle when an issue and a
   completion to it meet at a count of 7.
 - In the netlists the scan outputs carry the chains' last flops, so in
