@@ -8,7 +8,7 @@ ECO_CHAN = $(ECO_TREE)/build/hlb_chan
 ECO_TOP = $(ECO_TREE)/build/hlb_top
 # Release 1.0's files that the ECO'd block shares, as the copy's scripts name them
 ECO_SHARED_CHAN = 2_floorplan.def 3_place.def
-ECO_SHARED_TOP = 2_floorplan.def 3_place.def 6_final.odb 7_eco.inputs 7_eco.odb final.def final.v
+ECO_SHARED_TOP = 2_floorplan.def 3_place.def 6_final.odb 7_eco.inputs 7_eco.odb final.def final.v fakeregfile_128x64.lib
 # The copy's make must not rebuild what the ECO made or what release 1.0 gave it (flow/eco_copy.mk).
 # A variable on the command line reaches every make below it.
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_COPY_RULES=flow/eco_copy.mk
