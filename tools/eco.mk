@@ -13,7 +13,7 @@ ECO_SHARED_TOP = 2_floorplan.def 3_place.def 6_final.odb 7_eco.inputs 7_eco.odb 
 # A variable on the command line reaches every make below it.
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_COPY_RULES=flow/eco_copy.mk
 
-.PHONY: eco-frozen eco eco-tree eco-views eco-benches eco-signoff-runs eco-signoff eco-side
+.PHONY: eco-tables eco-frozen eco eco-tree eco-views eco-benches eco-signoff-runs eco-signoff eco-side
 .PRECIOUS: build/eco/tree.inputs
 
 # PATCHED COPY
@@ -107,4 +107,12 @@ eco-signoff: eco
 	  $(ECO_MAKE) $$step || status=1; \
 	done; \
 	wait $$side || status=1; \
-	cat build/eco/signoff_side.log; exit $$status
+	cat build/eco/signoff_side.log; \
+	$(MAKE) --no-print-directory eco-tables || status=1; \
+	exit $$status
+
+# The generated tables of release 1.1, from the patched copy's runs folder into this tree's
+ECO_TABLES = clock_pairs.csv scan_chains.csv
+eco-tables:
+	@mkdir -p runs/release-1.1
+	for table in $(ECO_TABLES); do cp $(ECO_TREE)/runs/$$table runs/release-1.1/$$table || exit 1; done
