@@ -239,7 +239,8 @@ Latency ECO review
      - high
      - ``age_toggle`` is cleared by the core reset and toggles only while its
        entry is pending, so every issue writes ``age_mark`` with a known 0.
-     - Run: the gate-level four-state run after reset on the ECO's netlists.
+     - Run: the gate-level four-state run after reset on the ECO's netlists
+       passes (release 1.1 runs of 2026-12-24).
    * - 2
      - The interface specification still gave the field as the latency
        modulo 65,536 for a command held past 65,535 cycles, so a bench written
@@ -247,7 +248,8 @@ Latency ECO review
      - medium
      - The completion record, the score's ``lat``, the plan's completion side
        and its known weaknesses give min(255, L) from release 1.1 on.
-     - Run: the partition port bench's ``latency_wrap`` test.
+     - Run: the partition port bench's ``latency_wrap`` test passes, and
+       fails on release 1.0's timestamp table (release 1.1 record).
    * - 3
      - The plan named no test, and its long case (200,000 cycles) saturates
        in release 1.0 as well. A flag that flips on every second wrap passes
@@ -258,7 +260,7 @@ Latency ECO review
        32,768 and 32,769 from issues on the wrap edges, a tag reused on a wrap
        edge, and 131,172 cycles.
      - Run: the partition port bench's ``latency_wrap`` test, on every local
-       channel.
+       channel, passes; release 1.0 fails it at 65,536 and 131,172 cycles.
    * - 4
      - The tables are full: the issue fields of one table alone are 187 um2 of
        scan flops, so the plan's room beside each entry rests on nothing.
@@ -266,7 +268,9 @@ Latency ECO review
      - New cells are legalized around locked start cells wherever sites are
        free, and the ECO reports how far they moved. Slack and router
        violations of the routed ECO judge the result.
-     - Run: the ECO stage (release 1.1 record).
+     - Run: the ECO stage moved new cells 3.0 um on average and 19.0 um at
+       most; no router violation, setup +8.9 ps at sign-off (release 1.1
+       record).
    * - 5
      - The new flops lengthen the partition's ``clk_div2`` chains, and a new
        flop after a chain's last flop would change what drives a scan output.
@@ -274,7 +278,8 @@ Latency ECO review
      - A new flop goes in only after a flop whose output feeds a next chain
        member, so no scan output changes its driver. The chain lengths are
        given to chip test as a change.
-     - Run: scan shift through every chain on the ECO's netlists.
+     - Run: scan shift through every chain on the ECO's netlists passes; the
+       chains are 4,625, 4,601 and 4,604 flops, two of them now inverting.
 
 Found by the unit testbenches
 -----------------------------
