@@ -1440,6 +1440,13 @@ other depths.
        credits, records and idle scores
      - passes in the sign-off tool's bench check as an extra bench of
        ``hlb_chan``
+   * - partition ports, release 1.1 (``latency_wrap``)
+     - completions held 254 to 131,172 ``clk_div2`` cycles on every local
+       channel, issues on the count's wrap edges, aged tags reused at once
+       and on a wrap edge, a core reset in mid-command, against min(255, L)
+       and the score
+     - passes on the patched copy, and as an extra bench of the ECO
+       configuration; fails on release 1.0
 
 Two small Murphi models check the completion and credit protocol, with core
 resets and the controllers' reset, and the steering pipeline at depth 3 with
