@@ -3,28 +3,16 @@ of those that it removed in blue, drawn from the two DEFs and the cells' LEF siz
 
 import argparse
 import re
-import struct
 import sys
-import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from congestion_map import lef_sizes, write_png  # noqa: E402
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 COLOURS = {"start": (200, 200, 200), "added": (220, 30, 30), "removed": (30, 60, 220)}
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def def_cells(path):
@@ -55,19 +43,6 @@ def def_cells(path):
     if die is None:
         raise SystemExit(f"eco picture: no DIEAREA in {path}")
     return die, cells
-
-
-def write_png(path, pixels, width, height):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        handle.write(chunk(b"IEND", b""))
 
 
 def main():
@@ -117,7 +92,8 @@ def main():
         if name not in start and not PHYSICAL.match(master):
             draw(master, place, COLOURS["added"])
             counts["added"] += 1
-    write_png(args.out, pixels, width, height)
+    rows = [pixels[row * width * 3:(row + 1) * width * 3] for row in range(height)]
+    write_png(args.out, width, height, rows)
     print(f"eco picture: {counts['start']} start cells kept, {counts['added']} added, "
           f"{counts['removed']} removed -> {args.out}")
 
