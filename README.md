@@ -116,8 +116,12 @@ It runs the unit testbenches and the check scripts' bad inputs, the RTL coverage
 tool's source checks (lock, design, testbench, mutants) on both levels, the flow at full size
 through detailed routing, the final repair and GDS at both levels, the sign-off tool's early
 check on each placed level, the floorplan, scan and cut checks, the sign-off tool's routing and
-slack checks on both routed levels, the equivalence proofs and the gate-level runs. A router
-violation or a negative slack that `signoff/pending` does not list fails it.
+slack checks on both routed levels, the equivalence proofs and the gate-level runs. It then
+applies the ECO patches in `eco/` to a copy of the tree and runs the patched copy's benches
+(`make eco-benches`: the partition bench with its `latency_wrap` test, the model's self-test and
+the top bench's `latency_wrap` run). A router violation or a negative slack that `signoff/pending`
+does not list fails it. The ECO's layout stage and the sign-off of release 1.1 do not run in CI;
+`make signoff` runs them.
 
 The layout of both levels and then the top's routed checks make the longest chain. The other steps
 run beside it in two more chains, in the order the Makefile's CI section gives. Every step's thread
@@ -125,10 +129,14 @@ count is fixed there (a layout stage 8, the benches and proofs 4, a sign-off run
 the three chains never take more than the machine's 15 cores and a run repeats exactly. With `-k`
 a failed step stops the rest of its chain, while the other chains run on, and the run fails.
 
-`make signoff` runs the full sign-off of the partition and then of the top (one at a time), then
-flat timing with the clock-pair table (`runs/clock_pairs.csv`), the clock-tree report and the
-target scripts. The equivalence proofs, the gate-level runs and the hand-off views run beside the
-sign-off runs. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
+`make signoff` signs off release 1.1. It builds release 1.0, applies the ECO (`make eco`: the
+patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed partition, the views and
+the GDS), runs the full sign-off of the partition's and then the top's ECO configuration (one at a
+time), then, in the patched copy, flat timing with the clock-pair table, the clock-tree report and
+the target scripts, and copies release 1.1's clock-pair and chain tables to `runs/release-1.1/`.
+The equivalence proofs, the gate-level runs and the hand-off views of the ECO'd block run beside
+the sign-off runs. `make signoff-base` runs the same steps on release 1.0's layouts with their own
+configurations (`runs/clock_pairs.csv`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
 applies the release bars, which compare every figure with that record. Other targets: `make synth`, `make place`,
 `make route`, `make gds`, `make images`, `make count`, `make sizes` (floorplan sizes from the
 committed counts), `make coverage`, `make model` (the Murphi models, outside CI).
