@@ -13,7 +13,7 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-base signoff-side targets eco-picture coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-base signoff-side targets eco-picture eco-top-unchanged coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
@@ -255,6 +255,16 @@ signoff-side:
 # RELEASE 1.1
 # Release 1.0 built, the ECO applied and both ECO configurations signed off with every own script
 signoff: eco-signoff
+
+# The top of the ECO'd block is release 1.0's: its DEF, netlist and database in the patched copy
+# equal this tree's byte for byte. This stands in for the sign-off tool's frozen check, which
+# refuses a start equal to the final layout. ECO_TOP_REFERENCE names another folder to compare.
+ECO_TOP_REFERENCE ?= build/hlb_top
+eco-top-unchanged:
+	@status=0; for file in final.def final.v 7_eco.odb; do \
+	  if cmp -s $(ECO_TOP_REFERENCE)/$$file $(ECO_TOP)/$$file; then echo "PASS $$file equals release 1.0's"; \
+	  else echo "FAIL $$file differs from release 1.0's or is missing"; status=1; fi; \
+	done; exit $$status
 
 # Start cells in grey, the cells that the ECO added in red and the places of those it removed in blue
 eco-picture: runs/hlb_chan_eco_cells.png

@@ -147,10 +147,39 @@ divider runs and the four-state run after reset (all pass, eight bad cases fail 
 and the hand-off views of both levels at SS, TT and FF (pass, nine bad cases fail). The copy's
 targets script passed every item but the top's listed utilization.
 
+Recorded sign-off runs
+----------------------
+
+The first full run of the partition's ECO configuration failed only because ``runs/signoff.csv``
+had no row for it. ``make eco-signoff-runs ECO_SIGNOFF_FLAGS=--record`` then ran both ECO
+configurations one after the other (1 h 53 min), and the copy's flat timing, clock trees and
+targets after them::
+
+  SIGNOFF PASS hlb_chan-eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL hlb_top-eco (not signed off): 28 passed; failed: frozen; open: goals; not applicable: antenna, rebuilt, faults, record
+  ERROR frozen       0 of 1 items passed, 18 s
+          error run: frozen.start is the final layout itself
+  levels hlb_chan pass build/eco/src/build/signoff/hlb_chan/report.json says PASS
+
+The top's figures equal release 1.0's but for power: setup +12.9 ps, hold +15.5 ps, 45 of 45
+slack items, IR drop 1.120% VDD and 1.430% VSS, mutants 30 of 30 and 19 of 20, 162.4 mW for the
+block at TT (161.4). Its frozen check stops on any start that equals the final layout, which is the
+whole of what release 1.1 keeps of the top; it did so again with the final DEF moved to the copy,
+since the two files are equal. It stands in ``signoff/pending`` as a fault of the tool, and ``make
+eco-top-unchanged`` compares the top's DEF, netlist and database with release 1.0's in its stead
+(passes; fails on a DEF with one changed line).
+
+Flat timing of the ECO'd block gives every clock pair in func, shift and capture, worst setup
++7.5 ps at SS and worst hold +6.4 ps at FF (+7.5 and +5.5 in release 1.0). The clock trees are
+release 1.0's: clk_core insertion 567.9 ps, skew 70.7 ps block-wide and 26.8 ps in a partition,
+crossings within -33.3 to +29.9 ps. The IR sum is 1.445% VDD and 1.677% VSS. The targets script
+passes every item but the top's listed utilization. The tables are in ``runs/release-1.1``.
+
 Not run
 -------
 
-- The release bars (``--release``) on either ECO configuration.
+- The release bars (``--release``) on either ECO configuration, and a whole run of the top's
+  configuration after its frozen row was listed.
 - The top bench's ``latency_wrap`` run is outside the sign-off tool's bench list (its twelve runs
   are full) and so outside its gate-level and mutant runs.
 - The interface specification's bound for a tag error read after a core reset (16 ``clk_cfg``

@@ -59,3 +59,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-24 floorplan 62 column corridor,hlb_top,global route of the placement,variant of flow/attempts/centre_column.patch with a 96.1 um corridor (not kept),-197.0,-35745,not read,15967,not run,not read,not read,SS ideal clocks; placement -0.9 ps; partition final +5.08 ps setup +6.91 ps hold
 2026-12-24 latency ECO,hlb_chan,ECO on release 1.0's routed partition,6f6b5d1,-0.28,-0.28,15.85,not run,0,14006,75236,layout's own extraction (release 1.0 read -6.73 ps there); 1881 cells added 366 removed; router 0 violations
 2026-12-24 release 1.1 first sign-off,hlb_chan,sign-off (hlb_chan-eco),6f6b5d1,8.9,0,5.1,not run,0,13938,75236,28 checks passed; record row missing so SIGNOFF FAIL; IR 0.324% VDD 0.247% VSS; 13.27 mW
+2026-12-24 release 1.1 recorded sign-off,hlb_chan,sign-off (hlb_chan-eco --record),6ce5887,8.9,0,5.1,not run,0,13938,75236,SIGNOFF PASS 28 checks
+2026-12-24 release 1.1 recorded sign-off,hlb_top,sign-off (hlb_top-eco --record),6ce5887,12.9,0,15.5,not run,0,9297,69083,SIGNOFF FAIL: frozen (tool stops on start equal to final) and outline goal open; 162.4 mW block

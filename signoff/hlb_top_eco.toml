@@ -2,10 +2,10 @@ include = ["signoff/hlb_top.limits.toml", "signoff/hlb_top.common.toml"]
 name = "hlb_top-eco"
 design = "designs/hlb_top_eco.json"
 
-# Release 1.0's top, unchanged, over the ECO'd partitions of the patched copy of the tree
+# Release 1.0's top, copied unchanged into the patched copy of the tree, over the ECO'd partitions
 [files]
 synth = "build/hlb_top/synth.v"
-def = "build/hlb_top/final.def"
+def = "build/eco/src/build/hlb_top/final.def"
 gds = "build/eco/src/build/hlb_top/final.gds"
 
 [[macro]]
@@ -16,7 +16,8 @@ lib = { slow = "build/eco/src/build/hlb_chan/hlb_chan_slow.lib", typical = "buil
 report = "build/eco/src/build/signoff/hlb_chan/report.json"
 
 # FROZEN
-# The whole top stays as release 1.0 routed it: its netlist, places, clock tree, pins and wires.
+# The whole top stays as release 1.0 routed it: its netlist, places, clock tree, pins and wires. The
+# start is release 1.0's own DEF, the final layout its copy in the patched tree.
 [frozen]
 start = "build/hlb_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]

@@ -10,6 +10,43 @@ ports and registers are in `doc/interface.rst`.
 
 ![Routed top level: four partitions on the south edge, the SRAM column between u_chan1 and u_chan2, the band above, M7 supply straps and the chip network's stripes](runs/hlb_top_routed.png)
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO on the partition, made on release 1.0's routed
+database. The completion record's latency field and the latency that each channel's moving average
+takes are now min(255, L) for a command outstanding L `clk_div2` cycles, however long; release 1.0
+reported L modulo 65,536 for a command held past 65,535 cycles. The design plan (Latency ECO) gives
+the logic and its derivation, the design review its five findings, and the run record "Release
+1.1: latency ECO" the ECO's figures. Its sign-off runs were made at commit 6ce5887; later commits
+change documents, the top's ECO configuration file paths and the own check that stands in for the
+top's frozen check.
+
+What changes for the chip:
+
+- The latency field, and through the moving average the scores, for commands held past 65,535
+  `clk_div2` cycles. Nothing else that the ports or registers show changes.
+- Each partition has 1,881 cells more and 366 fewer: an age flag of two flops for each of its 128
+  timestamp entries, a flag read beside each table's issue-time read, and new moving-average
+  cones. Its pins, pin order, outline and the place of every other cell are unchanged, and the new
+  flops hang on existing leaf nets of the clock tree. Setup +8.9 ps and hold +5.1 ps at sign-off
+  (+8.4 and +3.8 before), 13.27 mW at TT (13.03), IR drop unchanged.
+- The partition's `clk_div2` scan chains are 4,625, 4,601 and 4,604 flops long (4,524, 4,524 and
+  4,522), and the first two now invert between input and output (integration notes, Test).
+- The top's database is release 1.0's, unchanged, and signs off with the ECO'd partition's views
+  at the same slack (+12.9 ps setup, +15.5 ps hold). The block takes 162.4 mW at TT (161.4).
+
+| level | `make eco-signoff-runs ECO_SIGNOFF_FLAGS=--record`, 2026-12-24 | what fails |
+|---|---|---|
+| `hlb_chan` (`hlb_chan-eco`) | SIGNOFF PASS, 28 checks passed | nothing |
+| `hlb_top` (`hlb_top-eco`) | SIGNOFF FAIL, 28 passed; frozen failed, goals open | the outline goal (listed, as in release 1.0); the frozen check stops on a start equal to the final layout (listed as a fault of the tool, `make eco-top-unchanged` stands in and passes) |
+
+The partition of release 1.1 is signed off. The top is not, as in release 1.0. Every own step
+passed on the ECO'd block: the equivalence proofs against the patched RTL, the gate-level runs
+with scan shift through all 36 chains, the hand-off views of both levels, flat timing (worst setup
++7.5 ps at SS, worst hold +6.4 ps at FF), the clock-tree report and the target scripts with the
+top's listed utilization open. Not run yet: the release bars (`--release`) on the ECO
+configurations, and a whole top run after the frozen row was listed (its frozen check alone ran).
+
 ## Release 1.0
 
 Release 1.0 is commit 1af78f9. From a clean checkout of it, built from an empty build folder,
