@@ -108,6 +108,7 @@ eco-signoff: eco
 	done; \
 	wait $$side || status=1; \
 	cat build/eco/signoff_side.log; \
+	$(MAKE) --no-print-directory eco-top-unchanged || status=1; \
 	$(MAKE) --no-print-directory eco-tables || status=1; \
 	exit $$status
 
