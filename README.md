@@ -74,34 +74,40 @@ What the chip receives, from `make handoff` on the final routed databases
 
 ## Targets and results
 
-Figures are from the release run of 2026-12-24 on the layouts of release 1.0 (commit 1af78f9),
-except where the run column names another run. The run table is `runs/runs.csv`. The RTL is frozen
+Figures are from the recorded sign-off runs of release 1.1 of 2026-12-24 (the ECO configurations,
+with the own steps on the ECO'd block), except where the run column names another run. Release
+1.0's figures are in its run record. The run table is `runs/runs.csv`. The RTL is frozen
 at 35b196d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core 952 ps, setup and hold at SS and FF, func and shift | met | hlb_chan: 42 of 42 slack items, setup +8.4 ps, hold +3.8 ps; hlb_top: 45 of 45 through the partition's views, setup +12.9 ps, hold +15.5 ps; flat: every clock pair in func, shift and scan capture, worst setup +7.5 ps at SS, worst hold +5.5 ps at FF | sign-off (both levels); flat timing on the sign-off parasitics |
+| clk_core 952 ps, setup and hold at SS and FF, func and shift | met | hlb_chan: 42 of 42 slack items, setup +8.9 ps, hold +5.1 ps; hlb_top: 45 of 45 through the partition's views, setup +12.9 ps, hold +15.5 ps; flat: every clock pair in func, shift and scan capture, worst setup +7.5 ps at SS, worst hold +6.4 ps at FF | sign-off (both levels); flat timing on the sign-off parasitics |
 | requests per core cycle | 4.0 | 4.0 (1,621 cycles of the workload run) | sign-off bench |
-| partition size | about 67,000 placed instances | 73,721 cells after the tree, repair and routing | partition's sign-off |
-| whole block | about 300,000 placed instances | 363,967 cells without fill and taps | SLVT script on the final DEFs |
+| partition size | about 67,000 placed instances | 75,236 cells after the tree, repair, routing and the ECO (73,721 in release 1.0) | partition's sign-off |
+| whole block | about 300,000 placed instances | 370,027 cells without fill and taps | SLVT script on the final DEFs |
 | starting utilization | 68% partition, 62% top | 69.5% partition; 39.0% top (open), 62.4% and 63.6% reached by floorplan attempts that did not route | floorplan check on the final DEFs |
 | outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at both levels; 17,658 um2 partition (met), 104,845 um2 top (open) | sign-off goals item |
 | plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
 | M7 reserved for the chip network | one third | 33.2% in 38 stripes of 4 um, no wire or shape of the block in them | floorplan check on the final DEF |
 | routing, DRC, LVS | clean | both levels: no router violation, no DRC marker judged, LVS clean | sign-off (both levels) |
-| SLVT share | at most 32% of cells | 3.4% partition, 13.5% top, 5.4% block | SLVT script on the final DEFs |
+| SLVT share | at most 32% of cells | 3.5% partition, 13.5% top, 5.4% block | SLVT script on the final DEFs |
 | insertion delay and skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | flat at SS: clk_core insertion 567.9 ps, skew 70.7 ps block-wide and 26.8 ps in a partition; clk_div2 548.2 ps and 65.9 ps; clk_div4 541.8 ps and 54.4 ps; every crossing register pair within -35.2 to +30.0 ps; at FF block-wide core skew 63.3 ps | clock-tree report on the sign-off parasitics |
 | IR drop | 1.5% per level, 3% summed per rail | hlb_chan 0.324% VDD, 0.247% VSS; hlb_top 1.120% VDD, 1.430% VSS; summed 1.445% VDD and 1.677% VSS | sign-off (both levels); IR sum |
-| power at TT on the workload | reported | 13.03 mW a partition; 161.4 mW the block | sign-off power (both levels) |
-| coverage of the RTL | 90% of lines and branches | hlb_chan 99.6% and 98.2%; hlb_top 99.6% and 98.9% | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 in control (85% and 70% at a release) | hlb_chan 27 of 30, control 16 of 20 with its own bench (19 of 20 with the partition port bench, integration pass); hlb_top 30 of 30, control 19 of 20 | sign-off mutants |
-| equivalence of the final netlists | proved | proved at both levels, the top with the partitions and register files compared at their pins | equivalence proofs |
+| power at TT on the workload | reported | 13.27 mW a partition; 162.4 mW the block | sign-off power (both levels) |
+| coverage of the RTL | 90% of lines and branches | hlb_chan 99.6% and 98.3%; hlb_top 99.6% and 98.9% (patched RTL) | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 in control (85% and 70% at a release) | hlb_chan 27 of 30, control 17 of 20 with its own bench; hlb_top 30 of 30, control 19 of 20 (patched RTL) | sign-off mutants |
+| equivalence of the final netlists | proved | proved at both levels against the patched RTL, the top with the partitions and register files compared at their pins; the ECO'd partition also against its resynthesized netlist | equivalence proofs |
 | gate-level runs | pass | sign-off's twelve runs on both netlists of both levels; scan shift through all 36 chains; divider phases after reset and after scan; four-state run after reset | sign-off gatesim; gate-level runs |
 | hand-off views | built and read back | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func, shift and capture constraints of both levels read back; nine broken copies fail | hand-off views |
 
 ## What stays open
 
 Each open item stands in `signoff/pending` with its figure.
+
+- Release 1.1's top configuration fails the sign-off tool's frozen check, which stops on a start
+  equal to the final layout, the whole of what release 1.1 keeps of the top. It is listed as a
+  fault of the tool, and `make eco-top-unchanged` (the top's DEF, netlist and database equal to
+  release 1.0's) stands in. The release bars have not been run on the ECO configurations yet.
 
 - The top's outline is 104,845 um2 against the goal of 100,000 um2, and its utilization 39.0% of
   its rows against 62%. The band between the partitions and the north edge is 30 um tall because
