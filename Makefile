@@ -291,6 +291,8 @@ unit-benches:
 	tests/steer/run.sh +seed=1
 	tests/bgq/run.sh
 	tests/chan/run.sh
+	tests/tag_reset/run.sh
+	tests/tag_reset/run.sh --bad
 	bash tests/floorplan_check_bad.sh
 	bash tests/targets/run.sh
 	bash tests/gds/run.sh

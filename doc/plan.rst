@@ -1447,6 +1447,14 @@ other depths.
        and the score
      - passes on the patched copy, and as an extra bench of the ECO
        configuration; fails on release 1.0
+   * - partition, tag errors after a core reset
+     - 300 core resets at random times, lengths and clock phases against the
+       tag error handshake, back-to-back ring reads of the tag error register,
+       tag errors before and after each reset, against the 16 ``clk_cfg``
+       cycles and the window's two values that the interface specification
+       gives
+     - passes, latest new count 9 ``clk_cfg`` cycles after the reset ends
+       (seed 1, 2026-12-25); three mutated copies fail
 
 Two small Murphi models check the completion and credit protocol, with core
 resets and the controllers' reset, and the steering pipeline at depth 3 with
@@ -1673,7 +1681,9 @@ Known weaknesses
   16 cycles that the interface specification allows. Chan 22 leaves an old tag
   error count in the ring word until the first handshake round after a core
   reset, which the interface specification allows there (Configuration ring:
-  the count before the reset or 0), so no bench can tell it from the design. A fifth, chan 15 in
+  the count before the reset or 0), so no bench can tell it from the design.
+  The tag error reset bench holds both to the 16-cycle bound that follows the
+  window, and chan 22 meets it (new count by cycle 9). A fifth, chan 15 in
   the reset bypass, is proved equivalent by the project's own formal proof with
   level-sensitive clears, which the sign-off tool's proof did not decide.
 - The interface specification does not give the edge of a partition's credit

@@ -128,7 +128,9 @@ Each open item stands in `signoff/pending` with its figure.
 - Four mutants survive the benches, with their reasons in the run record "Surviving mutants after
   the corners run". Three move only the cycle of a clock-domain crossing within what the interface
   specification allows, and one shows the tag error count from before a core reset in the window
-  where the specification allows either that count or 0. A fifth survivor (the
+  where the specification allows either that count or 0. A unit bench holds the design and that
+  mutant to the 16 `clk_cfg` cycles that the specification gives for the new count to show
+  (latest cycle 9 in 300 resets, run of 2026-12-25). A fifth survivor (the
   partition's reset bypass) is proved equivalent by the project's own formal proof, run in the unit
   benches after the release commit. The sign-off tool's proof did not decide it.
 
