@@ -1697,3 +1697,14 @@ Known weaknesses
 - The kit's register-file view carries no macro flag, and the layout reads a
   run-time copy that adds it, so that the constraints' clock-arrival helper
   leaves the register files out of the port references, as the sign-off tool does.
+- Release 1.1: two changes to the age flag (``age_toggle`` without its
+  ``pending`` term, ``age_mark`` taking ``age_toggle``) cannot be seen at the
+  ports, since ``pending`` is 0 at every issue edge. They are equivalent in
+  two-state logic, and the term serves only four-state simulation after reset.
+- Release 1.1: the top bench's ``latency_wrap`` run lies outside the sign-off
+  tool's bench list, whose twelve runs are taken, so the tool's gate-level and
+  mutant runs do not include it. The partition port bench's ``latency_wrap``
+  test is an extra bench of the partition's ECO configuration.
+- Release 1.1's top fails the sign-off tool's frozen check, which stops on a
+  start equal to the final layout. The project's comparison of the top's DEF,
+  netlist and database with release 1.0's stands in.

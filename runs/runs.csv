@@ -61,3 +61,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-24 release 1.1 first sign-off,hlb_chan,sign-off (hlb_chan-eco),6f6b5d1,8.9,0,5.1,not run,0,13938,75236,28 checks passed; record row missing so SIGNOFF FAIL; IR 0.324% VDD 0.247% VSS; 13.27 mW
 2026-12-24 release 1.1 recorded sign-off,hlb_chan,sign-off (hlb_chan-eco --record),6ce5887,8.9,0,5.1,not run,0,13938,75236,SIGNOFF PASS 28 checks
 2026-12-24 release 1.1 recorded sign-off,hlb_top,sign-off (hlb_top-eco --record),6ce5887,12.9,0,15.5,not run,0,9297,69083,SIGNOFF FAIL: frozen (tool stops on start equal to final) and outline goal open; 162.4 mW block
+2026-12-25 release 1.1 release run,hlb_chan,sign-off (hlb_chan-eco --release) from a clean checkout,f58de1f,8.9,0,5.1,not run,0,13938,75236,SIGNOFF PASS 28 checks; ECO layout byte-identical to the recorded run's
+2026-12-25 release 1.1 release run,hlb_top,sign-off (hlb_top-eco --release) from a clean checkout,f58de1f,12.9,0,15.5,not run,0,9297,69083,SIGNOFF FAIL: frozen (tool stops on start equal to final) and outline goal; both listed; 162.4 mW block

@@ -16,10 +16,11 @@ Release 1.1 is release 1.0 with one functional ECO on the partition, made on rel
 database. The completion record's latency field and the latency that each channel's moving average
 takes are now min(255, L) for a command outstanding L `clk_div2` cycles, however long; release 1.0
 reported L modulo 65,536 for a command held past 65,535 cycles. The design plan (Latency ECO) gives
-the logic and its derivation, the design review its five findings, and the run record "Release
-1.1: latency ECO" the ECO's figures. Its sign-off runs were made at commit 6ce5887; later commits
-change documents, the top's ECO configuration file paths and the own check that stands in for the
-top's frozen check.
+the logic and its derivation, the design review its five findings, the run record "Release 1.1:
+latency ECO" the ECO's figures, and the run record "Release 1.1" the release run. Release 1.1 is
+commit f58de1f. From a clean checkout of it and an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` ran once in full on 2026-12-25, after the recorded runs of both ECO
+configurations (commit 6ce5887). The ECO came out byte for byte as in the recorded runs.
 
 What changes for the chip:
 
@@ -35,17 +36,19 @@ What changes for the chip:
 - The top's database is release 1.0's, unchanged, and signs off with the ECO'd partition's views
   at the same slack (+12.9 ps setup, +15.5 ps hold). The block takes 162.4 mW at TT (161.4).
 
-| level | `make eco-signoff-runs ECO_SIGNOFF_FLAGS=--record`, 2026-12-24 | what fails |
-|---|---|---|
-| `hlb_chan` (`hlb_chan-eco`) | SIGNOFF PASS, 28 checks passed | nothing |
-| `hlb_top` (`hlb_top-eco`) | SIGNOFF FAIL, 28 passed; frozen failed, goals open | the outline goal (listed, as in release 1.0); the frozen check stops on a start equal to the final layout (listed as a fault of the tool, `make eco-top-unchanged` stands in and passes) |
+| level | release run (`--release`), 2026-12-25 | recorded run (`--record`), 2026-12-24 | what fails |
+|---|---|---|---|
+| `hlb_chan` (`hlb_chan-eco`) | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | nothing |
+| `hlb_top` (`hlb_top-eco`) | SIGNOFF FAIL, 28 passed; frozen and goals failed | SIGNOFF FAIL, 28 passed; frozen failed, goals open | the outline goal (listed, as in release 1.0); the frozen check stops on a start equal to the final layout (listed as a fault of the tool, `make eco-top-unchanged` stands in and passes) |
 
-The partition of release 1.1 is signed off. The top is not, as in release 1.0. Every own step
-passed on the ECO'd block: the equivalence proofs against the patched RTL, the gate-level runs
-with scan shift through all 36 chains, the hand-off views of both levels, flat timing (worst setup
-+7.5 ps at SS, worst hold +6.4 ps at FF), the clock-tree report and the target scripts with the
-top's listed utilization open. Not run yet: the release bars (`--release`) on the ECO
-configurations, and a whole top run after the frozen row was listed (its frozen check alone ran).
+The partition of release 1.1 is signed off under the release bars. The top is not, as in release
+1.0, whose release run failed on the outline goal alone; release 1.1's adds only the frozen row
+that the tool cannot judge. Every own step passed on the ECO'd block in the release run: the
+equivalence proofs against the patched RTL, the gate-level runs with scan shift through all 36
+chains, the hand-off views of both levels, flat timing (worst setup +7.5 ps at SS, worst hold
++6.4 ps at FF), the clock-tree report, the target scripts with the top's listed utilization open,
+and the comparison of the top with release 1.0's. `make signoff` exited 2 on the top's release
+verdict alone.
 
 ## Release 1.0
 
@@ -75,7 +78,8 @@ What the chip receives, from `make handoff` on the final routed databases
 ## Targets and results
 
 Figures are from the recorded sign-off runs of release 1.1 of 2026-12-24 (the ECO configurations,
-with the own steps on the ECO'd block), except where the run column names another run. Release
+with the own steps on the ECO'd block), which the release run of 2026-12-25 gave again, except
+where the run column names another run. Release
 1.0's figures are in its run record. The run table is `runs/runs.csv`. The RTL is frozen
 at 35b196d.
 
@@ -107,7 +111,7 @@ Each open item stands in `signoff/pending` with its figure.
 - Release 1.1's top configuration fails the sign-off tool's frozen check, which stops on a start
   equal to the final layout, the whole of what release 1.1 keeps of the top. It is listed as a
   fault of the tool, and `make eco-top-unchanged` (the top's DEF, netlist and database equal to
-  release 1.0's) stands in. The release bars have not been run on the ECO configurations yet.
+  release 1.0's) stands in. It was tried again on 2026-12-25 and stopped the same way.
 
 - The top's outline is 104,845 um2 against the goal of 100,000 um2, and its utilization 39.0% of
   its rows against 62%. The band between the partitions and the north edge is 30 um tall because
