@@ -25,7 +25,8 @@ build/eco/tree.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The copy is patched in a staging folder and then synchronised by content, so that a run that reads
-# the copy never finds an unchanged file missing.
+# the copy never finds an unchanged file missing. The tables that the copy's own runs write are left
+# as they are: release 1.0's copies would be newer than their inputs and never be written again.
 $(ECO_TREE)/.patched: build/eco/tree.inputs
 	rm -rf build/eco/staging
 	mkdir -p build/eco/staging $(ECO_TREE)
@@ -33,7 +34,8 @@ $(ECO_TREE)/.patched: build/eco/tree.inputs
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d build/eco/staging < $$patch || exit 1; \
 	done
-	rsync -rlc --delete --exclude /build --exclude /.patched build/eco/staging/ $(ECO_TREE)/
+	rsync -rlc --delete --exclude /build --exclude /.patched $(foreach table,$(ECO_TABLES),--exclude /runs/$(table)) \
+	  build/eco/staging/ $(ECO_TREE)/
 	rm -rf build/eco/staging
 	touch $@
 
