@@ -58,6 +58,15 @@ constraint and exception audits passed.
 Release 1.0's top gave SIGNOFF FAIL on its outline goal alone under the same bars. Release 1.1's
 differs from it only by the frozen row, which the tool cannot judge on this layout.
 
+After the release run, a whole run of the top's ECO configuration without the release bars, in the
+same checkout with the lock in reach (57 minutes), gave the verdict that the pending list allows::
+
+  SIGNOFF OPEN hlb_top-eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+
+Release 1.0's top gave SIGNOFF OPEN with only the outline goal open in the same kind of run.
+
 Own steps
 ---------
 
@@ -79,8 +88,8 @@ Own steps
 The run wrote the copy's scan chain table with the ECO'd lengths (``clk_div2`` chains of 4,625,
 4,601 and 4,604 flops, the first two inverted). The table committed under ``runs/release-1.1``
 with the recorded runs still held release 1.0's lengths, because the main checkout's copy had been
-refreshed from the tree after its gate-level run, and is replaced by this run's. The clock-pair
-table came out identical.
+refreshed from the tree after its gate-level run, and is replaced by this run's. The refresh now
+leaves the copy's generated tables alone. The clock-pair table came out identical.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +125,11 @@ table came out identical.
      - 01:12
      - 10
      - pass
+   * - ``hlb_top-eco`` whole run without the release bars
+     - 03:04
+     - 04:01
+     - 57
+     - SIGNOFF OPEN (frozen, goals; both listed)
 
 Not run in this release run: CI on the release commit (CI runs on landing). The top bench's
 ``latency_wrap`` run stays outside the sign-off tool's bench list and so outside its gate-level and

@@ -63,3 +63,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-24 release 1.1 recorded sign-off,hlb_top,sign-off (hlb_top-eco --record),6ce5887,12.9,0,15.5,not run,0,9297,69083,SIGNOFF FAIL: frozen (tool stops on start equal to final) and outline goal open; 162.4 mW block
 2026-12-25 release 1.1 release run,hlb_chan,sign-off (hlb_chan-eco --release) from a clean checkout,f58de1f,8.9,0,5.1,not run,0,13938,75236,SIGNOFF PASS 28 checks; ECO layout byte-identical to the recorded run's
 2026-12-25 release 1.1 release run,hlb_top,sign-off (hlb_top-eco --release) from a clean checkout,f58de1f,12.9,0,15.5,not run,0,9297,69083,SIGNOFF FAIL: frozen (tool stops on start equal to final) and outline goal; both listed; 162.4 mW block
+2026-12-25 release 1.1 top without release bars,hlb_top,sign-off (hlb_top-eco) from a clean checkout,f58de1f,12.9,0,15.5,not run,0,9297,69083,SIGNOFF OPEN 29 passed; open frozen (tool) and outline goal; both listed

@@ -39,7 +39,7 @@ What changes for the chip:
 | level | release run (`--release`), 2026-12-25 | recorded run (`--record`), 2026-12-24 | what fails |
 |---|---|---|---|
 | `hlb_chan` (`hlb_chan-eco`) | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | nothing |
-| `hlb_top` (`hlb_top-eco`) | SIGNOFF FAIL, 28 passed; frozen and goals failed | SIGNOFF FAIL, 28 passed; frozen failed, goals open | the outline goal (listed, as in release 1.0); the frozen check stops on a start equal to the final layout (listed as a fault of the tool, `make eco-top-unchanged` stands in and passes) |
+| `hlb_top` (`hlb_top-eco`) | SIGNOFF FAIL, 28 passed; frozen and goals failed | SIGNOFF FAIL, 28 passed; frozen failed, goals open; a whole run without the bars on 2026-12-25 after the frozen row was listed: SIGNOFF OPEN, 29 passed, frozen and goals open | the outline goal (listed, as in release 1.0); the frozen check stops on a start equal to the final layout (listed as a fault of the tool, `make eco-top-unchanged` stands in and passes) |
 
 The partition of release 1.1 is signed off under the release bars. The top is not, as in release
 1.0, whose release run failed on the outline goal alone; release 1.1's adds only the frozen row
