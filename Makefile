@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 include flow/hlb_chan/config.mk flow/hlb_top/config.mk
-include tools/tools.mk tools/handoff.mk tools/eco.mk
+include tools/tools.mk tools/handoff.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 RTL_FILES_hlb_chan := $(call design_files,hlb_chan)
@@ -13,7 +13,7 @@ RTL_FILES_hlb_top := $(call design_files,hlb_top)
 $(foreach level,$(LEVELS),$(eval SYNTH_INPUTS_$(level) = $$(RTL_FILES_$(level)) $$(SYNTH_SDC_$(level)) \
   $(SYNTH_SCRIPT) tools/tools.mk flow/$(level)/config.mk designs/$(level).json))
 
-.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-base signoff-side targets eco-picture eco-top-unchanged coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
+.PHONY: floorplan-attempts unit-areas all synth place route equivalence gds images routed-checks signoff-runs signoff signoff-side targets top-benches coverage views count check early placed-checks model unit-benches ci FORCE $(addprefix synth-,$(LEVELS))
 .PRECIOUS: build/%/synth.inputs build/%/synth.v build/%.inputs
 
 all: place
@@ -92,18 +92,18 @@ CHECK_CORES_hlb_chan = 3
 CHECK_CORES_hlb_top = 4
 check: $(addprefix check-,$(LEVELS))
 $(addprefix check-,$(LEVELS)): check-%: synth
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CHECK_CORES_$*) --out build/signoff-check-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CHECK_CORES_$*) --out build/signoff-check-$*
 
 # CONTINUOUS INTEGRATION
 # Three chains of jobs run side by side, with every job's threads pinned so that together they take
 # the 15 cores and no more:
 #   layout (8)  both levels' syntheses and layout stages, then the top's routed checks (7)
 #   first (4)   unit benches, coverage, the top's source checks, the gate-level runs, the proofs, the
-#               partition's early check, the ECO patches applied and the patched copy's benches
+#               partition's early check, the model's self-test and the patched top bench's runs
 #   second (3)  the partition's source checks and routed checks, the top's early check
 # Make gives a free job to whichever ready target asks first, so the chains are kept apart by order
 # and not by the job count, and -j5 leaves a job free for every layout stage.
-ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim eco-benches
+ci: build/hlb_top/7_eco.odb gds routed-checks check placed-checks unit-benches coverage equivalence ci-gate-sim top-benches
 
 # The gate-level runs pick their netlists when make reads its files, so they run in a make of
 # their own once the routed netlists exist, one run at a time.
@@ -121,7 +121,7 @@ ci-gate-sim: | check-hlb_top
 equivalence-hlb_chan: | ci-gate-sim
 equivalence-hlb_top: | equivalence-hlb_chan
 early-placed-hlb_chan: | equivalence-hlb_top
-eco-benches: | early-placed-hlb_chan
+top-benches: | early-placed-hlb_chan
 routed-check-hlb_chan: | check-hlb_chan
 early-placed-hlb_top: | routed-check-hlb_chan
 endif
@@ -237,9 +237,8 @@ signoff-runs: gds
 
 # The proofs, the gate-level runs and the hand-off views read only the routed databases, so they
 # run beside the sign-off runs at their own pinned threads. Flat timing and the clock trees read the
-# sign-off runs' parasitics, and the targets their reports. This signs off release 1.0's layouts;
-# make signoff signs off release 1.1, the ECO'd block, with the same steps (tools/eco.mk).
-signoff-base: gds
+# sign-off runs' parasitics, and the targets their reports.
+signoff: gds
 	@$(MAKE) --no-print-directory signoff-side > build/signoff_side.log 2>&1 & side=$$!; \
 	status=0; for step in signoff-runs flat-timing clock-trees targets; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
@@ -251,26 +250,6 @@ signoff-side:
 	@status=0; for step in equivalence gate-sim handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status
-
-# RELEASE 1.1
-# Release 1.0 built, the ECO applied and both ECO configurations signed off with every own script
-signoff: eco-signoff
-
-# The top of the ECO'd block is release 1.0's: its DEF, netlist and database in the patched copy
-# equal this tree's byte for byte. This stands in for the sign-off tool's frozen check, which
-# refuses a start equal to the final layout. ECO_TOP_REFERENCE names another folder to compare.
-ECO_TOP_REFERENCE ?= build/hlb_top
-eco-top-unchanged:
-	@status=0; for file in final.def final.v 7_eco.odb; do \
-	  if cmp -s $(ECO_TOP_REFERENCE)/$$file $(ECO_TOP)/$$file; then echo "PASS $$file equals release 1.0's"; \
-	  else echo "FAIL $$file differs from release 1.0's or is missing"; status=1; fi; \
-	done; exit $$status
-
-# Start cells in grey, the cells that the ECO added in red and the places of those it removed in blue
-eco-picture: runs/hlb_chan_eco_cells.png
-runs/hlb_chan_eco_cells.png: build/hlb_chan/final.def $(ECO_CHAN)/6_final.odb scripts/eco_picture.py
-	$(PYTHON) scripts/eco_picture.py --start build/hlb_chan/final.def --final $(ECO_CHAN)/final.def \
-	  $(addprefix --lef ,$(wordlist 2,4,$(KIT_LEFS))) --out $@
 
 # TARGETS
 # What sign-off does not measure, on the routed levels and the reports of both levels' full sign-off runs.
@@ -300,6 +279,12 @@ unit-benches:
 	$(MAKE) --no-print-directory flat-bad
 	$(MAKE) --no-print-directory stage-cells-bad
 
+# TOP BENCH BEYOND THE SIGN-OFF LIST
+# The model's self-test, then the top bench's runs that its patches in tests/top/patches add
+top-benches:
+	$(PYTHON) -m model.selftest
+	tests/top/run.sh
+
 model:
 	bash model/murphi/run.sh
 
@@ -312,7 +297,3 @@ early: synth
 	@status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early build/$$level/synth.v --out build/signoff-early-$$level || status=1; \
 	done; exit $$status
-
-# In the ECO's patched copy, make also reads the rule that keeps the copy's routed databases as they
-# are (tools/eco.mk passes ECO_COPY_RULES); it comes last, so that its recipe stands.
--include $(ECO_COPY_RULES)

@@ -23,6 +23,7 @@ LONE_TAG_COUNT = 23
 LANE_SEQUENCE = (0, 0, 1, 3, 2, 2, 1, 0, 3, 3)
 OFFER_PER_CHANNEL = 48
 OFFER_SEED = 20261223
+WRAP_CHANNEL = 6
 
 
 # REQUEST ENTRIES
@@ -201,6 +202,12 @@ def cmd_hold_streams(rng):
     streams[0].random(40)
     for stream in streams[1:]:
         stream.random(200, gap_range=2)
+    return streams
+
+
+def latency_wrap_streams(rng):
+    streams = [Stream(r, rng) for r in range(4)]
+    streams[0].direct(WRAP_CHANNEL)
     return streams
 
 
@@ -415,3 +422,4 @@ def generate(root):
     save("tags", tags_streams(rng), "direct requests for bank-group rotation, tag fills, every bank, lanes, a reset and offers")
     save("scores", scores_streams(rng), f"requester 0 into the pair windows from {SCORE_WINDOW_FIRST}")
     scores_ring().save(os.path.join(folder, "scores.ring"), "pair windows, rewriter off, shifts zero")
+    save("latency_wrap", latency_wrap_streams(rng), f"requester 0 direct to channel {WRAP_CHANNEL}, held past a wrap")

@@ -79,8 +79,16 @@ def command_fields(cmd):
     }
 
 
+def record_latency(latency):
+    """The record's latency field and the average's lat: the true latency in clk_div2 cycles, saturated.
+
+    Release 1.1 gives min(255, L) for any L. Release 1.0 took L from a 16-bit count and gave
+    min(255, L % 65536)."""
+    return min(latency, 255)
+
+
 def record(fields, channel, cpl, latency):
-    latency = min(latency, 255)
+    latency = record_latency(latency)
     return (fields["txn"] | (fields["write"] << 16) | (bits(cpl, 5, 3) << 17) | (channel << 20)
             | (latency << 24) | (bits(cpl, 8, 32) << 32))
 
@@ -146,8 +154,8 @@ def part_score(lat_avg, lat_shift, occupancy, throttle, outstanding):
 
 
 def lat_average(lat_avg, latency, avg_shift):
-    """12-bit fixed point with 4 fraction bits."""
-    step = ((latency << 4) - lat_avg) >> avg_shift
+    """12-bit fixed point with 4 fraction bits, taking the record's latency field for a true latency."""
+    step = ((record_latency(latency) << 4) - lat_avg) >> avg_shift
     return max(0, min(4095, lat_avg + step))
 
 
