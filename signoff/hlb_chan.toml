@@ -12,5 +12,6 @@ gds = "build/hlb_chan/final.gds"
 [[extra_bench]]
 top = "tb_chan"
 files = ["tb/hlb_tb_controller.sv", "tests/chan/tb_chan.sv"]
-plusargs = ["+test=lanes +verilator+error+limit+100", "+test=latency_wrap +verilator+error+limit+100"]
+plusargs = ["+test=lanes +verilator+error+limit+100", "+test=latency_wrap +verilator+error+limit+100",
+            "+test=cpl_issue_edge +verilator+error+limit+100"]
 timescale = "1ns/1ps"

@@ -19,7 +19,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 # Without arguments every test runs, each with its own log; arguments give one run
 if [ $# -eq 0 ]; then
-  runs=("+test=lanes" "+test=latency_wrap")
+  runs=("+test=lanes" "+test=latency_wrap" "+test=cpl_issue_edge")
 else
   runs=("$*")
 fi

@@ -57,8 +57,11 @@ module tb_chan;
   logic        ctl_rst_n;
 
   // RING PORTS
+  logic       cfg_in_valid = 1'b0;
+  logic [7:0] cfg_in_data = 8'h00;
   logic       cfg_out_valid;
   logic [7:0] cfg_out_data;
+  bit         ring_busy = 0;                   // a read frame is on its way through the node
 
   // DESIGN
   hlb_chan dut (
@@ -97,8 +100,8 @@ module tb_chan;
     .ctl_clk_div2(ctl_div2),
     .ctl_clk_div4(ctl_div4),
     .ctl_rst_n(ctl_rst_n),
-    .cfg_in_valid(1'b0),
-    .cfg_in_data(8'h00),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
     .cfg_out_valid(cfg_out_valid),
     .cfg_out_data(cfg_out_data),
     .top_div_sync(div_sync),
@@ -150,6 +153,13 @@ module tb_chan;
   int          outstanding [4];
   logic [15:0] busy_long [4];
 
+  // The cpl_issue_edge test drives the completions itself from a plan of capture edges
+  wire  [3:0]  model_cpl_valid;
+  wire  [39:0] model_cpl [4];
+  bit          planned_completions = 0;
+  logic [3:0]  plan_valid = '0;
+  logic [39:0] plan_cpl [4] = '{default: '0};
+
   for (genvar c = 0; c < 4; c++) begin : g_controller
     hlb_tb_controller u_controller (
       .clk_half(ctl_div2),
@@ -158,8 +168,8 @@ module tb_chan;
       .cmd_valid(cmd_valid[c]),
       .cmd(cmd[c]),
       .cmd_ready(cmd_ready[c]),
-      .cpl_valid(cpl_valid[c]),
-      .cpl(cpl[c]),
+      .cpl_valid(model_cpl_valid[c]),
+      .cpl(model_cpl[c]),
       .sts(sts[c]),
       .ready_percent(ready_percent[c]),
       .latency_min(latency_min[c]),
@@ -174,6 +184,9 @@ module tb_chan;
       .outstanding(outstanding[c]),
       .busy_long(busy_long[c])
     );
+
+    assign cpl_valid[c] = planned_completions ? plan_valid[c] : model_cpl_valid[c];
+    assign cpl[c] = planned_completions ? plan_cpl[c] : model_cpl[c];
   end
 
   // RUN CONTROL
@@ -582,7 +595,7 @@ module tb_chan;
       score_check();
       lane_drive();
     end
-    if (checks && cfg_out_valid) fail("cfg_out_valid with no ring traffic");
+    if (checks && cfg_out_valid && !ring_busy) fail("cfg_out_valid with no ring traffic");
   end
 
   // SEQUENCES
@@ -1060,6 +1073,232 @@ module tb_chan;
              wrap_captures, wrap_records, wrap_judged);
   endtask
 
+  // COMPLETION ON THE ISSUE EDGE
+  // Every completion comes from the bench's plan, by clk_div2 edge as counted in the latency_wrap test.
+  // A command on tag t is issued on edge k while a completion for the free tag t is captured on that
+  // same edge. That completion must be dropped and counted. The command before on tag t goes to
+  // another bank, so that if the completion were taken, the record would show the old issue time and
+  // the old bank's count would drop below zero.
+  localparam int ISSUE_WAIT_MAX = 80;          // core cycles from the send to the issue
+  localparam int RECORD_WAIT_MAX = 200;        // core cycles from the capture to the record's release
+  localparam int FILLER_BANK = 4;              // bank ids 4 to 4 + t - 1
+  localparam int PREVIOUS_BANK = 2;
+  localparam int NEW_BANK = 13;
+  localparam logic [7:0] RING_READ = 8'h80;    // read, hop 0
+  localparam logic [7:0] RING_READ_DONE = 8'hbf;
+  localparam logic [7:0] TAG_ERRORS = 8'h03;
+  // A read can lag an error by one round of the copy handshake, under eight clk_cfg edges
+  localparam int ERROR_COPY_WAIT = 16;
+
+  logic [39:0] completion_plan [4][longint];   // capture edge to completion
+  logic [7:0]  ring_out [$];
+  int          tag_errors = 0;                 // expected count of the partition's tag error register
+  int          cases_run = 0;
+
+  // A completion planned for edge k is driven on edge k - 1, as a controller would send it
+  always @(posedge ctl_div2) begin
+    longint next_edge;
+    next_edge = wrap_edge(core_edge) + 1;
+    for (int c = 0; c < 4; c++) begin
+      if (release_edge >= 0 && completion_plan[c].exists(next_edge)) begin
+        plan_valid[c] <= 1'b1;
+        plan_cpl[c] <= completion_plan[c][next_edge];
+        completion_plan[c].delete(next_edge);
+      end else begin
+        plan_valid[c] <= 1'b0;
+        plan_cpl[c] <= {$urandom(), 8'($urandom())};
+      end
+    end
+  end
+
+  task automatic plan_completion(input int c, input longint k, input logic [39:0] value);
+    if (completion_plan[c].exists(k) || wrap_edge(core_edge) >= k - 1) begin
+      fail($sformatf("pc%0d completion %010h for clk_div2 edge %0d cannot be planned", c, value, k));
+      return;
+    end
+    completion_plan[c][k] = value;
+  endtask
+
+  // RING READS
+  // The partition is the only node here, so a read with hop 0 targets it and returns one edge later
+  always @(negedge clk_cfg) if (cfg_out_valid) ring_out.push_back(cfg_out_data);
+
+  task automatic ring_read(input logic [7:0] address, output logic [7:0] value);
+    logic [7:0] frame [4];
+    int waited;
+    frame = '{RING_READ, address, 8'h00, 8'h00};
+    ring_busy = 1;
+    ring_out.delete();
+    foreach (frame[i]) begin
+      @(negedge clk_cfg);
+      cfg_in_valid = 1'b1;
+      cfg_in_data = frame[i];
+    end
+    @(negedge clk_cfg);
+    cfg_in_valid = 1'b0;
+    waited = 0;
+    while (ring_out.size() < 4 && waited < 8) begin
+      @(negedge clk_cfg);
+      waited++;
+    end
+    value = 'x;
+    if (ring_out.size() != 4 || ring_out[0] != RING_READ_DONE || ring_out[1] != address || !ring_out[3][0]) begin
+      fail($sformatf("ring read of register %02h returned %p", address, ring_out));
+    end else begin
+      value = ring_out[2];
+    end
+    repeat (2) @(negedge clk_cfg);
+    ring_busy = 0;
+  endtask
+
+  task automatic tag_errors_check(input string after);
+    logic [7:0] count;
+    repeat (ERROR_COPY_WAIT) @(posedge clk_cfg);
+    ring_read(TAG_ERRORS, count);
+    if (bad_now("tag_errors")) count++;
+    if (count !== 8'(tag_errors)) begin
+      fail($sformatf("tag errors read %0d after %s, expected %0d", count, after, tag_errors));
+    end
+  endtask
+
+  // CASE STEPS
+  function automatic int tag_held(input int c, input int id);
+    for (int t = 0; t < 32; t++) if (tag_owner[c][t] == id) return t;
+    return -1;
+  endfunction
+
+  task automatic edge_request(input int c, input int lane, input int bank_id, input bit alone, output int id);
+    id = requests;
+    request(lane, c, bank_id / 4, alone);
+    word[id][5:4] = 2'(bank_id % 4);
+  endtask
+
+  task automatic issue_wait(input int c, input int id, input int tag, input string what);
+    int waited = 0;
+    while (state[id] < ISSUED && waited < ISSUE_WAIT_MAX) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (state[id] < ISSUED) begin
+      fail($sformatf("pc%0d %s: request %0d not issued within %0d core cycles", c, what, id, waited));
+    end else if (tag_held(c, id) != tag) begin
+      fail($sformatf("pc%0d %s: request %0d took tag %0d, expected %0d", c, what, id, tag_held(c, id), tag));
+    end
+  endtask
+
+  task automatic release_wait(input int c, input int id, input string what);
+    int waited = 0;
+    while (state[id] != RELEASED && waited < RECORD_WAIT_MAX) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (state[id] != RELEASED) fail($sformatf("pc%0d %s: record of request %0d not out after %0d core cycles", c,
+                                              what, id, waited));
+  endtask
+
+  // A lone request to the bank and its completion two edges after the issue. A bank whose count a
+  // wrong completion took down stays full, so the request is never issued.
+  task automatic bank_probe(input int c, input int lane, input int bank_id);
+    int id;
+    edge_request(c, lane, bank_id, 1, id);
+    issue_wait(c, id, 0, $sformatf("bank %0d", bank_id));
+    if (state[id] < ISSUED) return;
+    plan_completion(c, wrap_edge(issue_edge[id]) + 2, {32'($urandom()), 3'd2, 5'd0});
+    release_wait(c, id, $sformatf("bank %0d", bank_id));
+  endtask
+
+  // One case on channel c. The command before on tag t is captured previous_latency edges after its
+  // issue, and the new one is issued reuse_after edges after that capture, with stray captured on the
+  // same edge and its own completion latency edges later. Options: the earlier command's completion
+  // sent again as the stray, another stray on the edge before the issue, and a copy of the new
+  // completion on the edge after its capture, when the entry holds the completed record.
+  task automatic edge_case(input string name, input int c, input int lane, input int t, input longint previous_latency,
+                           input longint reuse_after, input logic [39:0] stray, input bit stray_repeats,
+                           input bit stray_before, input longint latency, input logic [39:0] completion,
+                           input bit copy_after);
+    int fillers [$];
+    int previous;
+    int fresh;
+    int id;
+    longint capture;
+    longint issue;
+    longint send;
+    logic [39:0] previous_completion;
+
+    // Tags below t
+    for (int i = 0; i < t; i++) begin
+      edge_request(c, lane, FILLER_BANK + i, 0, id);
+      fillers.push_back(id);
+    end
+    foreach (fillers[i]) issue_wait(c, fillers[i], i, {name, ", filler"});
+
+    // Earlier command on tag t
+    edge_request(c, lane, PREVIOUS_BANK, 1, previous);
+    issue_wait(c, previous, t, {name, ", command before"});
+    capture = wrap_edge(issue_edge[previous]) + previous_latency;
+    previous_completion = {32'($urandom()), 3'($urandom_range(6)), 5'(t)};
+    plan_completion(c, capture, previous_completion);
+
+    // New command on tag t, with completions for the free tag around its issue edge
+    issue = capture + reuse_after;
+    send = release_edge + 2 * issue - ISSUE_LEAD;
+    if (core_edge > send) fail($sformatf("pc%0d %s: past core edge %0d, too late for edge %0d", c, name, send, issue));
+    while (core_edge < send) @(posedge clk_core);
+    edge_request(c, lane, NEW_BANK, 1, fresh);
+    word[fresh][27] = 1'b1;
+    if (stray_before) begin
+      plan_completion(c, issue - 1, {32'($urandom()), 3'd2, 5'(t)});
+      tag_errors++;
+    end
+    plan_completion(c, issue, stray_repeats ? previous_completion : {stray[39:5], 5'(t)});
+    tag_errors++;
+    plan_completion(c, issue + latency, {completion[39:5], 5'(t)});
+    if (copy_after) begin
+      plan_completion(c, issue + latency + 1, {completion[39:5], 5'(t)});
+      tag_errors++;
+    end
+    issue_wait(c, fresh, t, name);
+    if (state[fresh] >= ISSUED && wrap_edge(issue_edge[fresh]) != issue) begin
+      fail($sformatf("pc%0d %s: issued on clk_div2 edge %0d, planned %0d", c, name, wrap_edge(issue_edge[fresh]),
+                     issue));
+    end
+    release_wait(c, fresh, name);
+    $display("tb_chan: cpl_issue_edge: pc%0d %s: tag %0d issued on edge %0d, record %016h", c, name, t, issue,
+             expected_record[fresh]);
+
+    // Fillers completed one per edge, then both banks probed
+    foreach (fillers[i]) begin
+      plan_completion(c, wrap_edge(core_edge) + 3 + i, {32'($urandom()), 3'($urandom_range(6)), 5'(i)});
+    end
+    foreach (fillers[i]) release_wait(c, fillers[i], {name, ", filler"});
+    bank_probe(c, lane, PREVIOUS_BANK);
+    bank_probe(c, lane, NEW_BANK);
+    core_cycles(QUIET_CYCLES + 8);
+    tag_errors_check(name);
+    cases_run++;
+  endtask
+
+  task automatic test_cpl_issue_edge();
+    foreach (completion_plan[c]) completion_plan[c].delete();
+    planned_completions = 1;
+    hold <= 4'hf;
+    start();
+    controllers(100, 2, 2);
+    tag_errors_check("the core reset");
+
+    edge_case("tag 0 after a command captured 8 edges before", 1, 0, 0, 2, 8, 40'h72c7a220e0, 0, 0, 2,
+              40'hf23d180f40, 0);
+    // With both lanes ready a captured tag is free for an issue from the fourth edge after its capture
+    edge_case("tag 3 taken again on the fourth edge after its capture", 2, 2, 3, 3, 4, 40'h0, 1, 1, 2,
+              {32'($urandom()), 3'd2, 5'd0}, 1);
+    edge_case("tag 1 after a command issued 302 edges before", 3, 1, 1, 2, 300, {32'($urandom()), 3'd7, 5'd0}, 0,
+              0, 6, {32'($urandom()), 3'd1, 5'd0}, 0);
+    edge_case("tag 2 after a command captured 40 edges after its issue", 0, 3, 2, 40, 12,
+              {32'($urandom()), 3'd0, 5'd0}, 0, 0, 3, {32'($urandom()), 3'd3, 5'd0}, 1);
+    wait_drained(400);
+    $display("tb_chan: cpl_issue_edge: %0d cases, %0d tag errors expected", cases_run, tag_errors);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.952;
@@ -1086,6 +1325,7 @@ module tb_chan;
     case (test_name)
       "lanes": test_lanes();
       "latency_wrap": test_latency_wrap();
+      "cpl_issue_edge": test_cpl_issue_edge();
       default: fail({"unknown test ", test_name});
     endcase
     core_cycles(20);
