@@ -58,8 +58,10 @@ module hlb_tstable (
   // COMPLETION CAPTURE
   // Latency and bank are taken with the port's tag, so the table read and the subtraction
   // stay out of the moving-average path. An entry is written at least two edges before
-  // its completion can arrive.
+  // its completion can arrive. A completion is judged against its tag as it was before the
+  // capture edge, so an issue of that tag on the same edge leaves it unexpected.
   logic        cpl_valid_q;
+  logic        issued_q;
   logic [39:0] cpl_q;
   logic [7:0]  latency_q;
   logic [3:0]  bank_q;
@@ -71,8 +73,10 @@ module hlb_tstable (
   always_ff @(posedge clk_div2 or negedge rst_n) begin
     if (!rst_n) begin
       cpl_valid_q <= 1'b0;
+      issued_q <= 1'b0;
     end else begin
       cpl_valid_q <= cpl_valid;
+      issued_q <= issue_valid && (issue_tag == cpl[hlb_pkg::CPL_TAG_LSB +: 5]);
     end
   end
 
@@ -87,8 +91,8 @@ module hlb_tstable (
   logic [4:0]  cpl_tag;
 
   assign cpl_tag = cpl_q[hlb_pkg::CPL_TAG_LSB +: 5];
-  assign complete_valid = cpl_valid_q && pending[cpl_tag];
-  assign unexpected = cpl_valid_q && !pending[cpl_tag];
+  assign complete_valid = cpl_valid_q && pending[cpl_tag] && !issued_q;
+  assign unexpected = cpl_valid_q && (!pending[cpl_tag] || issued_q);
   assign complete_bank = bank_q;
   assign complete_latency = latency_q | {8{aged_q}};
 
