@@ -38,9 +38,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The register file has only a typical view
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# The register file has only a typical view, which stands for SS and FF here. Its derates are the
+# kit's flop clock-to-output ratios from TT (1.47 to SS, 0.71 to FF, DFFHQNx1 at the middle of its
+# table) with the on-chip variation of the other cells on top. Its setup checks grow alike.
+set_timing_derate -cell_delay -early 0.67 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.55 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late 1.55 [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -41,7 +41,8 @@ file mkdir $timing_out
 
 # LIBRARIES
 # The NLDM sets of the platform's own corner lists. The register file has a typical view only, and
-# the top's constraints derate it by 10% on both sides, so that view serves both corners.
+# the top's constraints derate it by the kit's own spread from TT to SS and FF, so that view serves
+# both corners.
 set corner_tag [dict get {slow SS fast FF} $timing_corner]
 set library_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
 foreach vt {RVT SLVT LVT} {
