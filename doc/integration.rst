@@ -257,7 +257,8 @@ Resets
   written again.
 - After ``rst_cfg_n`` rises, the ring takes its first byte on the third rising
   ``clk_cfg`` edge. Earlier bytes are dropped.
-- After leaving test mode, give ``rst_core_n`` one pulse of the minimum length.
+- After test mode, pulse ``rst_cfg_n`` and ``rst_core_n``, each at its minimum
+  length, because the ring's flops hold scan data.
 
 Power-up needs the core reset: the divided reset release stays unknown until
 ``rst_core_n`` is asserted, because its clock is stopped before the dividers

@@ -281,6 +281,12 @@ to one per requester and cycle. The block places no other condition on
 ``rq{r}_req_valid``, which may fall without a transfer. With ready held high
 and no stall the block takes four requests every core cycle.
 
+A header taken on core edge E into an empty skid is in R2 from edge E + 1 and
+in R3 from edge E + 2, and, unless it holds in R3, its pick is on its request
+lane from edge E + 3. R1 decodes the head of the skid and holds no request of
+its own, so while a request holds in R3 its requester's next request waits in
+R2 and the skid fills by the ready rule.
+
 .. list-table:: Request header ``rq{r}_req_hdr``
    :header-rows: 1
    :widths: 15 85
@@ -326,7 +332,10 @@ Address bits [39:30] reach no command field, and bit 39 affects nothing.
 
 A request is placed in the 256-slot reorder buffer of its requester in order of
 acceptance. While all 256 slots of a requester hold requests without a released
-record, that requester's pipeline stalls and its ready falls.
+record, that requester's pipeline stalls and its ready falls. A record leaves
+its slot when release reads it, and up to four released records wait for
+``rq{r}_cpl_ready``, so a requester whose ``rq{r}_cpl_ready`` stays low can have
+264 requests taken and not delivered.
 
 Steering
 ~~~~~~~~
@@ -336,8 +345,8 @@ request takes the one-hot mask of its direct channel. The rest of the steering
 is the same for both. In R3, for every requester r with a valid request:
 
 - ``prefix[r]`` is the number of valid R3 requests ahead of r in the rotating
-  priority that have the same bank group. Requester 0 has the first place
-  after reset. The requester in first place keeps it while its request is
+  priority that have the same bank group. Requester 3 has the first place in
+  the first cycle with ``rq{r}_req_ready`` high after a core reset. The requester in first place keeps it while its request is
   held in R3, and otherwise the first place moves to the next requester at the
   end of the cycle.
 - ``free[p][bg]`` is the top's credit for the queue less the number of the
@@ -429,13 +438,18 @@ command per ``clk_div2`` cycle.
 
 The scheduler of each channel looks at the heads of its four bank-group queues
 and takes them in round-robin order over bank groups, starting at bank group 0
-after reset. The order moves on only when a command is issued. With the
-bank-aware setting on, a head is passed over while its bank is marked busy in
-the last captured status or while 8 commands to its bank are issued and not
-completed, an issue of the previous cycle included. When an issue and a
+after reset. The order moves on only when a command is issued, and the bank
+group after the issued one then comes first. With the bank-aware setting on, a
+head is passed over on a ``clk_div2`` edge while its bank is marked busy in the
+latest status captured at least two ``clk_div2`` edges earlier, or while 8
+commands to its bank are issued and not completed, an issue of the previous
+cycle included. When an issue and a
 completion to a bank meet at a count of 7, the bank reads full for one extra
 cycle. A command is issued only while a tag is free and the command register is
-not holding an unaccepted command, and it takes the lowest free tag.
+not holding an unaccepted command, and it takes the lowest free tag. A tag
+whose completion is captured on ``clk_div2`` edge C is free for an issue from
+the fourth ``clk_div2`` edge after C when a lane takes its record at once, and
+later while the record waits for a lane.
 
 The partition registers a request lane on the first core edge after the top's
 lane register loads and writes the queue on the second. A request written into
@@ -683,15 +697,15 @@ The top keeps the last written low byte with its window number. Writing the
 high byte of window w writes the mask with that low byte if it was written for
 window w. Otherwise nothing is written and the mask write error is set. A mask
 with no member or with more than 8 members is not written and sets the error as
-well. The new mask is used by R2 within 6 core cycles after the high byte's
-``clk_cfg`` edge.
+well. The error is set within 16 ``clk_cfg`` cycles after the high byte's
+``clk_cfg`` edge. The new mask is used by R2 within 6 core cycles after the
+high byte's ``clk_cfg`` edge.
 
 A read of a mask byte (0x40 to 0xbf) returns a snapshot that a handshake
 between ``clk_cfg`` and ``clk_core`` fetches from the table after the address
-byte. The ring master must therefore leave at least 12 ``clk_cfg`` cycles
-between the frame's B1 and B2 as they reach the top node, with cycles of valid
-low between them. Every node registers each byte, so this spacing is the one at
-``cfg_in``. The read then returns the value that the window's mask held in one
+byte. B2 must therefore reach the top node 12 or more ``clk_cfg`` edges after
+B1, with valid low in the cycles between them. Every node registers each byte,
+so the spacing at ``cfg_in`` is the same. The read then returns the value that the window's mask held in one
 core cycle between B1 and B2, never a mix of the values before and after a
 rewrite. For a stable read, clear the rewriter enable first.
 
@@ -808,9 +822,10 @@ lane registers and the tag error counters. The SRAM contents are not cleared.
 During the reset every ``rq{r}_req_ready``, ``rq{r}_cpl_valid``,
 ``pc{p}_cmd_valid``, ``ctl{q}_rst_n`` and lane valid is 0, the forwarded clocks
 are low, and all inputs of these domains are ignored. The ring keeps running,
-and its registers keep their values and can be read and written. Window mask
-writes that reach the core domain during the reset or its start-up count are
-lost, although their frames are acknowledged.
+and its registers keep their values and can be read and written. A window mask
+write whose B2 passes the top node while ``rst_core_n`` is low is lost, although
+its frame is acknowledged, and one within 4 core cycles after ``rst_core_n``
+rises may be lost. A later write takes effect, also during the start-up count.
 
 Every accepted request without a released record is lost, and no completion is
 returned for it after the reset. The core-domain copies of the ring registers
@@ -844,7 +859,9 @@ Reset of the ring
 ``rst_cfg_n`` clears every ring node, the ring registers of every level to the
 reset values in the tables above, and the ``clk_cfg`` side of every
 configuration crossing. The core-domain and divided-domain copies take the
-reset values within 16 ``clk_cfg`` cycles after ``rst_cfg_n`` rises. A frame in flight is lost, and ``cfg_out_valid`` is 0 during the reset.
+reset values within 16 ``clk_cfg`` cycles after ``rst_cfg_n`` rises. The window
+table keeps its masks. A frame in flight is lost, and ``cfg_out_valid`` is 0
+during the reset.
 Traffic on every other port goes on undisturbed, but with the reset values, for
 example with no window pinned.
 
@@ -896,6 +913,7 @@ in their own test mode or reset.
 
 ``test_mode`` also clears the count of the divided reset. After ``test_mode``
 returns to 0 the divided domains therefore stay in reset until
-``DIV_RESET_CYCLES`` core cycles after the dividers restart. A ``rst_core_n``
-pulse of the minimum length starts the block as after any reset, and all
-dividers start on one ``div_sync``.
+``DIV_RESET_CYCLES`` core cycles after the dividers restart. After test mode,
+pulse ``rst_cfg_n`` and ``rst_core_n``, each at its minimum length, because the
+ring's flops hold scan data. The two pulses start the block as after any reset,
+and all dividers start on one ``div_sync``.

@@ -184,7 +184,10 @@ The top handles a request in five stages of one core cycle each.
        ``rq*_req_ready`` comes from a register.
    * - R1
      - Address decode, window hash, reorder-buffer slot allocated in order
-       (stall while the requester's 256 slots are in use).
+       (stall while the requester's 256 slots are in use). R1 decodes the head
+       of the skid and holds no request of its own, so while a request holds in
+       R3 its requester's next request waits in R2 and the skid fills by the
+       ready rule.
    * - R2
      - Window table read (64 masks of 16 bits). A direct request takes the
        one-hot mask of its channel instead.

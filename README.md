@@ -90,7 +90,7 @@ at 35b196d.
 | partition size | about 67,000 placed instances | 75,236 cells after the tree, repair, routing and the ECO (73,721 in release 1.0) | partition's sign-off |
 | whole block | about 300,000 placed instances | 370,027 cells without fill and taps | SLVT script on the final DEFs |
 | starting utilization | 68% partition, 62% top | 69.5% partition; 39.0% top (open), 62.4% and 63.6% reached by floorplan attempts that did not route | floorplan check on the final DEFs |
-| outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at both levels; 17,658 um2 partition (met), 104,845 um2 top (open) | sign-off goals item |
+| outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at the top (the partition 1.82:1); 17,658 um2 partition (met), 104,845 um2 top (open) | sign-off goals item |
 | plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
 | M7 reserved for the chip network | one third | 33.2% in 38 stripes of 4 um, no wire or shape of the block in them | floorplan check on the final DEF |
 | routing, DRC, LVS | clean | both levels: no router violation, no DRC marker judged, LVS clean | sign-off (both levels) |
