@@ -163,6 +163,14 @@ if {[llength $sync_flops] != 2} {
 }
 set sync_clocks [lmap name $sync_flops { get_pins $name/CLK }]
 set leaf_net [[[$block findInst [lindex $sync_flops 0]] findITerm CLK] getNet]
+
+# The tree may put the two flops on different leaves: the second then joins the first's leaf
+set second_clock [[$block findInst [lindex $sync_flops 1]] findITerm CLK]
+if {[$second_clock getNet] ne $leaf_net} {
+  puts "reset synchronizer clock: [lindex $sync_flops 1] moves from [[$second_clock getNet] getName] to [$leaf_net getName]"
+  $second_clock disconnect
+  $second_clock connect $leaf_net
+}
 set leaf_buffer [[$leaf_net getFirstOutput] getInst]
 set feed_net [[$leaf_buffer findITerm A] getNet]
 set sync_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sync_clocks \
