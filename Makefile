@@ -44,7 +44,7 @@ $(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/5_route = build/$(level)/
 $(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/6_final = build/$(level)/5_route.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
   constraints/$(level)_func.sdc flow/final_stage.tcl flow/$(level)/final.tcl flow/$(level)/layers.tcl))
 STAGE_INPUTS_hlb_top/7_eco = build/hlb_top/6_final.odb $(CHAN_VIEWS_hlb_top) $(ROUTE_COMMON) flow/hlb_top/libraries.tcl \
-  constraints/hlb_top_func.sdc constraints/hlb_top_shift.sdc flow/eco_stage.tcl flow/net_edits.tcl flow/hlb_top/eco.tcl flow/hlb_top/layers.tcl
+  constraints/hlb_top_func.sdc constraints/hlb_top_shift.sdc flow/eco_stage.tcl flow/net_edits.tcl flow/detours.tcl tools/eco_settings.tcl flow/hlb_top/eco.tcl flow/hlb_top/layers.tcl
 build/hlb_top/7_eco.inputs: build/hlb_top/6_final.odb
 $(foreach level,$(LEVELS),$(eval build/$(level)/4_cts.inputs: build/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval build/$(level)/5_route.inputs: build/$(level)/4_cts.odb))

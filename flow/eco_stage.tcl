@@ -30,6 +30,9 @@ set detailed_route_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+}
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8*}
 
 # REPAIR ON THE ROUTED LAYOUT
@@ -96,14 +99,26 @@ if {$corner eq "slow"} {
   remove_fillers
   set connections [net_connections]
   global_route -start_incremental
+  source flow/detours.tcl
+  puts "eco: [copy_detours [find_detours 15 60]] gates copied beside their sources"
   repair_timing -setup -sequence "sizeup,swap" -setup_margin 15 -max_passes 100
   # Where sizing alone leaves a path short, buffers on its long wires are taken out or added; the
   # placer then legalizes the new cells and the changed nets are routed again below.
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin 15 -max_passes 20
+  # The buffers of that pass keep the size they were put in with, BUFx2 on a copied gate's new wire
+  # among them, so they are sized once more.
+  repair_timing -setup -sequence "sizeup,swap" -setup_margin 15 -max_passes 100
   detailed_placement
   unroute_changed_nets $connections
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(RESULTS_DIR)/eco_setup_drc.rpt -verbose 1 {*}$detailed_route_options
+  # The layout tool's ECO settings may name a repair on the routed wires (routed_setup_repair), which
+  # corrects what the estimate of the new wires missed.
+  if {[info procs routed_setup_repair] != ""} {
+    if {[catch {routed_setup_repair 15} message]} {
+      puts "eco: routed setup repair stopped: $message"
+    }
+  }
   filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 } elseif {[info procs routed_repair] != ""} {
   if {[catch {routed_repair $hold_margin} message]} {
