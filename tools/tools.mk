@@ -22,6 +22,7 @@ LAYOUT = laypnr
 LAYOUT_THREADS = 8
 LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null)
 export LAYOUT_SETTINGS = tools/layout_settings.tcl
+export ECO_SETTINGS = tools/eco_settings.tcl
 
 build/%.inputs: FORCE
 	@mkdir -p $(@D)
