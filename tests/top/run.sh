@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with the patches in tests/top/patches applied to a copy of it, and
-# runs it with the given plusargs (default: every run the patches add). The copy and the build go to
-# BUILD_DIR (default build/top). For runs beyond the twelve of designs/hlb_top.json, which the
-# sign-off tool runs on the bench as it stands.
+# runs it once with the given plusargs, or else every run that the patches add, each into its own
+# log. The copy, the build and the logs go to BUILD_DIR (default build/top). For runs beyond the
+# twelve of designs/hlb_top.json, which the sign-off tool runs on the bench as it stands.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -29,9 +29,37 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "BENCH FAIL"; exit 1; }
 
 # The bench reads its cases from tests/cases under the folder it runs in
-[ $# -gt 0 ] || set -- +test=latency_wrap
 cd "$build/src"
+
+# One run of the bench into its own log, which must end in BENCH PASS
+bench_run() {
+  local log=$build/$1.log
+  shift
+  local status=0
+  "$build/obj/hlb_tb" +verilator+seed+1 +verilator+error+limit+100 "$@" +period_ns=0.952 | tee "$log" || status=1
+  grep '^BENCH ' "$log" | tail -1 | grep -qx 'BENCH PASS' || status=1
+  return $status
+}
+
+if [ $# -gt 0 ]; then
+  bench_run run "$@"
+  exit
+fi
+
+# Every run that the patches add
+runs=(
+  "latency_wrap +test=latency_wrap"
+  "mask_read_cfg10.0 +test=mask_read +cfg_period_ns=10.0"
+  "mask_read_cfg10.1 +test=mask_read +cfg_period_ns=10.1"
+)
 status=0
-"$build/obj/hlb_tb" +verilator+seed+1 +verilator+error+limit+100 "$@" +period_ns=0.952 | tee "$build/run.log" || status=1
-grep '^BENCH ' "$build/run.log" | tail -1 | grep -qx 'BENCH PASS' || status=1
+summary=()
+for run in "${runs[@]}"; do
+  read -r -a words <<< "$run"
+  echo "=== ${words[0]}"
+  result=PASS
+  bench_run "${words[@]}" || { result=FAIL; status=1; }
+  summary+=("${words[0]}: $result, log $build/${words[0]}.log")
+done
+printf '%s\n' "${summary[@]}"
 exit $status
