@@ -308,10 +308,14 @@ visit's swap, so the ring value stands. The reset contents and the rules for
 ties are in the interface specification (Windows).
 
 A ring read of a window mask returns a snapshot that a handshake between
-``clk_cfg`` and ``clk_core`` fetches from the table. The snapshot needs at least
-12 ``clk_cfg`` cycles between the frame's address byte and its data byte at the
-top node, which the interface specification states as a rule for the ring
-master. A copy of the table kept in ``clk_cfg`` would remove the rule.
+``clk_cfg`` and ``clk_core`` fetches from the table, so the interface
+specification gives the ring master a spacing between the frame's address byte
+and its data byte (Configuration ring). A copy of the table kept in ``clk_cfg``
+would remove the rule. The fetch shares the table's configuration read port
+with the rewriter, which borrows it for one cycle of each visit. The port's
+register holds during the borrow, and in the next cycle the port's output is
+the table's own read instead of that register, so a fetch never returns the
+mask of the window read before.
 
 Channel partition
 -----------------
@@ -387,11 +391,14 @@ Completion side
 
 - The issue time is a 16-bit ``clk_div2`` count, one counter per partition. The
   latency counts ``clk_div2`` edges from the edge that loads ``pc_cmd`` to the
-  edge that captures ``pc_cpl`` and saturates at 255 in the record. In release
-  1.0 the count wraps for a command outstanding for more than 65,535 cycles;
-  release 1.1 adds an age flag to each entry (see Latency ECO).
+  edge that captures ``pc_cpl`` and saturates at 255 in the record. An age flag
+  in each entry keeps the saturation for a command outstanding past a wrap of
+  the count (see Latency ECO).
 - A completion for a tag with no command awaiting completion is dropped and
-  counted, and it raises no ``top_done``.
+  counted, and it raises no ``top_done``. The completion is judged against its
+  tag as it was before its capture edge, because an issue of the same tag on
+  that edge would otherwise make a stray completion complete the new command.
+  Its latency, bank and age flag are read from the entry before that edge too.
 - The outstanding-tag count of the score takes issues and frees one
   ``clk_div2`` cycle late.
 - Held records of a channel are offered one at a time, in round-robin order
@@ -1443,13 +1450,20 @@ other depths.
        credits, records and idle scores
      - passes in the sign-off tool's bench check as an extra bench of
        ``hlb_chan``
-   * - partition ports, release 1.1 (``latency_wrap``)
+   * - partition ports, ``latency_wrap``
      - completions held 254 to 131,172 ``clk_div2`` cycles on every local
        channel, issues on the count's wrap edges, aged tags reused at once
        and on a wrap edge, a core reset in mid-command, against min(255, L)
        and the score
-     - passes on the patched copy, and as an extra bench of the ECO
-       configuration; fails on release 1.0
+     - passes, also as an extra bench of ``hlb_chan``; fails on release 1.0
+   * - partition ports, ``cpl_issue_edge``
+     - a completion for a free tag captured on the ``clk_div2`` edge that
+       issues the tag, on four channels and tags, with stale issue times, a
+       tag reused on the fourth edge after its capture, stray completions on
+       the edges around it, then the real completion, against the record, the
+       tag error count over the ring, ``top_done``, the score and the bank
+       counts
+     - passes, also as an extra bench of ``hlb_chan``; fails on release 1.1
    * - partition, tag errors after a core reset
      - 300 core resets at random times, lengths and clock phases against the
        tag error handshake, back-to-back ring reads of the tag error register,
@@ -1474,10 +1488,11 @@ and saturates it at 255. A command held by its controller past a wrap of
 stops completing for more than 125 us scores as a fast one. Release 1.1
 changes only this: the record's latency field and the ``lat`` that the moving
 average takes equal min(255, L), where L is the command's true latency in
-``clk_div2`` cycles, for any L. The change is an ECO on release 1.0's routed
-partition. Release 1.0's RTL, constraints and scripts stay as they are, and
-the RTL, model and bench changes are patches in ``eco/`` that make applies to a
-copy of the tree.
+``clk_div2`` cycles, for any L. Release 1.1 made the change as an ECO on
+release 1.0's routed partition, from patches in ``eco/`` that its make rules
+applied to a copy of the tree (commit f58de1f, run record "Release 1.1: latency
+ECO"). Those rules are no longer part of the build. From release 1.2 the change
+is in the RTL, and both levels are laid out from it.
 
 Logic
 ~~~~~
@@ -1518,81 +1533,6 @@ Nothing that the ports or the ring show changes for L below 65,536. A core
 reset in mid-command drops the command as in release 1.0, and the next issue
 of its tag clears the flag.
 
-Cells and place
-~~~~~~~~~~~~~~~
-
-From the release netlist and the cells' areas in the kit:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 30
-
-   * - Logic, per partition
-     - Cells
-     - Area (um2)
-     - Placed near
-   * - 128 entries: a scan flop, a reset flop with its scan mux and about
-       four gates each
-     - 896
-     - 164
-     - the entry's issue-field flops
-   * - 4 tables: ``aged`` mux, ``aged_q``, wrap decode, 8 OR gates
-     - 160
-     - 14
-     - ``latency_q``
-   * - 4 moving averages: cones copied from the new netlist
-     - 510
-     - 50
-     - ``lat_avg``
-   * - Removed: the old moving-average cones and the latency bits' buffers
-     - about 560
-     - about 55
-     - (removed)
-
-About 1,570 cells and 228 um2 come in before repair and about 560 cells and 55
-um2 go, so the partition's cell area grows from 13,698 to about 13,870 um2 of
-its 17,658 um2 of rows (77.6% to 78.5% without fill). The tables are dense:
-the issue fields of one table alone are 187 um2 of scan flops, so the new
-cells do not all fit beside their entries. Every start cell is locked, new
-cells go to the centre of the pins that they connect, and the legalizer moves
-them to the nearest free sites. The ECO reports how far it moved them, and its
-route is judged by slack and router violations.
-
-Clock and scan
-~~~~~~~~~~~~~~
-
-The 256 new flops join existing leaf nets: each ``age_toggle`` takes the clock
-and clear nets of the nearest reset flop of its table on ``clk_div2``, and
-each ``age_mark`` the clock net of its own entry's issue-field flops. No clock
-buffer is added or moved. The flops are scan flops stitched into the chain of
-the nearest flop on the same clock net, right after it and never at a chain's
-end, so no scan output changes its last flop. The three ``clk_div2`` chains of
-each partition grow from about 4,524 flops to about 4,610 and no chain changes
-clock. The chain lengths are a hand-off change for chip test.
-
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
-
-- Synthesis of the patched RTL with release 1.0's script and constraints.
-- Each register's next state is compared with release 1.0's netlist by
-  simulation of its cone over 1,024 random values of the registers and ports
-  that bound it. Registers that differ or are new get their cones copied from
-  the new netlist into the routed database, mapped at registers by name and at
-  ports by the port buffers. Gates left without loads are swept.
-- The equivalence proofs then show the result equal to the patched RTL and to
-  the new netlist, so the comparison by simulation only chooses what is
-  copied.
-- Start cells are locked and held from sizing while the new cells are
-  legalized. Repair sizes new cells and buffers the nets that reach them.
-  Nets whose pins changed lose their wires, and the router takes them again
-  incrementally. Fill, GDS and the partition's views follow as in release 1.0.
-
-The ECO's own targets, from these figures with a quarter more for repair: at
-most 2,000 cells added and 800 removed, no start cell moved, and at most 4,000
-nets rerouted. The frozen table keeps ports, pins, pin order, outline, the
-place of every start cell and the clock tree, except the removed cells and the
-new flops.
-
 Tests
 ~~~~~
 
@@ -1601,8 +1541,8 @@ The partition port bench holds completions back on every local channel for
 0x0000, 0x7FFF and 0xFFFF with L of 32,768, 32,769, 65,535 and 65,536, reuses a
 tag on a wrap edge and at once after its free, completes on the edge that sets
 the flag, and resets the core in mid-command. Release 1.0 fails the cases at
-65,536 and 131,172. The top bench's patch holds one completion past the wrap
-and checks its record at the requester port.
+65,536 and 131,172. A run that the top bench's patches add holds one completion
+past the wrap and checks its record at the requester port.
 
 Known risks
 -----------
@@ -1639,14 +1579,10 @@ Each stands in ``signoff/pending`` with its figure.
 Known weaknesses
 ----------------
 
-- A ring read of a window mask needs at least 12 ``clk_cfg`` cycles between its
-  address byte and its data byte at the top node, since the mask comes through a
-  core and ``clk_cfg`` handshake. A ring master that sends them closer reads a
-  stale mask. A mirror of the table in ``clk_cfg`` would remove the rule.
-- In release 1.0 the issue time is a 16-bit ``clk_div2`` count, so a command
-  outstanding for more than 65,535 ``clk_div2`` cycles reports its latency
-  modulo 65,536, saturated at 255, and may feed a short latency into the score.
-  Release 1.1 removes this (see Latency ECO).
+- A ring read of a window mask comes through a core and ``clk_cfg`` handshake,
+  so the ring master must space the frame's address and data bytes as the
+  interface specification gives (Configuration ring), or it reads a stale mask.
+  A mirror of the table in ``clk_cfg`` would remove the rule.
 - A bank reads full for one extra ``clk_div2`` cycle when an issue and a
   completion to it meet at a count of 7, which can delay a command by one
   cycle.
@@ -1700,14 +1636,13 @@ Known weaknesses
 - The kit's register-file view carries no macro flag, and the layout reads a
   run-time copy that adds it, so that the constraints' clock-arrival helper
   leaves the register files out of the port references, as the sign-off tool does.
-- Release 1.1: two changes to the age flag (``age_toggle`` without its
+- Two changes to the age flag (``age_toggle`` without its
   ``pending`` term, ``age_mark`` taking ``age_toggle``) cannot be seen at the
   ports, since ``pending`` is 0 at every issue edge. They are equivalent in
   two-state logic, and the term serves only four-state simulation after reset.
-- Release 1.1: the top bench's ``latency_wrap`` run lies outside the sign-off
-  tool's bench list, whose twelve runs are taken, so the tool's gate-level and
-  mutant runs do not include it. The partition port bench's ``latency_wrap``
-  test is an extra bench of the partition's ECO configuration.
-- Release 1.1's top fails the sign-off tool's frozen check, which stops on a
-  start equal to the final layout. The project's comparison of the top's DEF,
-  netlist and database with release 1.0's stands in.
+- The top bench's ``latency_wrap`` and ``mask_read`` runs lie outside the
+  sign-off tool's bench list, whose twelve runs are taken, so the tool's
+  gate-level and mutant runs do not include them. They are patches that
+  ``make top-benches`` applies to a copy of the bench, which is the
+  specification's own. The partition port bench's ``latency_wrap`` and
+  ``cpl_issue_edge`` tests are in the partition's extra bench.

@@ -86,15 +86,30 @@ module hlb_window_table (
   end
 
   // SHARED READ PORT
-  // The rewriter borrows the configuration read port for one cycle in 64, and cfg_read_mask holds meanwhile.
+  // The rewriter borrows the configuration read port for one cycle in 64, and the port's register
+  // holds meanwhile. In the cycle after a borrow, which is never a borrow itself, cfg_read_mask is
+  // the port's own read, so that it is never older than one cycle of cfg_read_index.
+  logic [15:0] cfg_mask_q;
+  logic        borrowed_q;
+
   assign shared_index = rewrite_read ? rewrite_window : cfg_read_index;
   assign shared_mask = mask[shared_index];
 
   always_ff @(posedge clk) begin
     if (!rewrite_read) begin
-      cfg_read_mask <= shared_mask;
+      cfg_mask_q <= shared_mask;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      borrowed_q <= 1'b0;
+    end else begin
+      borrowed_q <= rewrite_read;
+    end
+  end
+
+  assign cfg_read_mask = borrowed_q ? shared_mask : cfg_mask_q;
 
   // REWRITER
   hlb_window_rewriter u_rewriter (
