@@ -1422,6 +1422,14 @@ RTL the scan chains are not stitched, so the RTL ``divider`` run leaves test
 mode after random scan inputs. The gate-level divider run on the routed
 netlists leaves it from random chain contents.
 
+Two more runs are patches that ``make top-benches`` applies to a copy of the
+bench: ``latency_wrap`` holds one command past a wrap of the partition's
+``clk_div2`` count, and ``mask_read`` reads the low mask bytes of windows 0 to 7
+400 times with B2 12, 13 and 14 ``clk_cfg`` edges after B1 at the top node, at
+``clk_cfg`` periods of 10.0 and 10.1 ns, with the rewriter off and then on with
+the windows pinned. Release 1.1 fails ``mask_read`` (5 and 4 stale reads of 400)
+and release 1.2 passes it.
+
 The testbench cannot change ``BG_QUEUE_DEPTH``, so two unit testbenches cover
 other depths.
 
@@ -1646,3 +1654,8 @@ Known weaknesses
   ``make top-benches`` applies to a copy of the bench, which is the
   specification's own. The partition port bench's ``latency_wrap`` and
   ``cpl_issue_edge`` tests are in the partition's extra bench.
+- The ``mask_read`` run finds a stale mask read only when the rewriter's borrow
+  of the table's read port lands in the first handshake round after B1, about
+  once in 66 rounds, so one pass of 400 reads found release 1.1's fault 4 or 5
+  times and a shorter run can miss it. With other seeds release 1.1 also read
+  stale masks at 15 edges, so the run's 12 to 14 edges do not bound the fault.
