@@ -136,10 +136,13 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # CONFIGURATION CROSSINGS
 # Configuration values move into the clk_div2 domain by a toggle handshake, and the error counts
 # come back the same way. The synchronizer decides the cycle, so the bound keeps the held word
-# within one core period of its toggle and hold is not checked.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_div2]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_div2]
+# within one core period of its toggle and hold is not checked. Both ends are registers, never a
+# clock, so that no port path falls under these exceptions.
+set cfg_registers [all_registers -clock clk_cfg]
+set div2_registers [all_registers -clock clk_div2]
+set_max_delay 952 -ignore_clock_latency -from $cfg_registers -to $div2_registers
+set_false_path -hold -from $cfg_registers -to $div2_registers
 
 # Reverse direction of the same handshakes
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_div2] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks clk_cfg]
+set_max_delay 952 -ignore_clock_latency -from $div2_registers -to $cfg_registers
+set_false_path -hold -from $div2_registers -to $cfg_registers

@@ -162,10 +162,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # CONFIGURATION CROSSINGS
 # Window masks, pins and rewriter settings move into the core domain by a toggle handshake, and the
 # acknowledges come back the same way. The synchronizers decide the cycle, so the bound keeps each
-# held word within one core period of its toggle and hold is not checked.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# held word within one core period of its toggle and hold is not checked. Both ends are registers,
+# never a clock, so that no port path falls under these exceptions. A partition's view has checks
+# against both its clock pins, so the timer counts each partition as a register of both clocks. The
+# partitions are left out, or their clk_core and ring paths to the top would lose their hold checks.
+set cfg_registers [get_cells [all_registers -clock clk_cfg] -filter "ref_name != hlb_chan"]
+set core_registers [get_cells [all_registers -clock clk_core] -filter "ref_name != hlb_chan"]
+set_max_delay 952 -ignore_clock_latency -from $cfg_registers -to $core_registers
+set_false_path -hold -from $cfg_registers -to $core_registers
 
 # Reverse direction of the same handshakes
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay 952 -ignore_clock_latency -from $core_registers -to $cfg_registers
+set_false_path -hold -from $core_registers -to $cfg_registers
