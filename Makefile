@@ -38,7 +38,7 @@ STAGE_INPUTS_hlb_top/3_place = build/hlb_top/2_floorplan.odb $(CHAN_VIEWS_hlb_to
 
 ROUTE_COMMON = flow/corners.tcl flow/extraction.tcl flow/port_buffers.tcl flow/tree_report.tcl flow/tree_repair.tcl tools/layout_settings.tcl
 $(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/4_cts = build/$(level)/3_place.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
-  constraints/$(level)_func.sdc flow/$(level)/cts.tcl))
+  constraints/$(level)_func.sdc flow/$(level)/cts.tcl flow/scan.tcl))
 $(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/5_route = build/$(level)/4_cts.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \
   constraints/$(level)_func.sdc flow/route_stage.tcl flow/$(level)/route.tcl flow/$(level)/layers.tcl))
 $(foreach level,$(LEVELS),$(eval STAGE_INPUTS_$(level)/6_final = build/$(level)/5_route.odb $$(CHAN_VIEWS_$(level)) $$(ROUTE_COMMON) flow/$(level)/libraries.tcl \

@@ -317,10 +317,14 @@ proc scan_next_pin {block net} {
   return [lindex $found 0]
 }
 
-# The pin or port on a flop's output net that leads to a scan output port through repeaters.
+# The pin or port that leads to a scan output port through repeaters, and the flop behind them.
+# The link moves back over a repeater only while the repeater's output serves the scan output
+# alone. A repair buffer that also drives functional loads stays behind the link, since moving its
+# input with the chain's new last flop would move those loads too.
 proc scan_tail_link {block port} {
   set bterm [$block findBTerm $port]
   set link $bterm
+  set shared 0
   set net [$bterm getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
@@ -331,8 +335,15 @@ proc scan_tail_link {block port} {
     if {![scan_is_repeater $inst]} {
       return [list $link $inst]
     }
-    set link [$inst findITerm A]
-    set net [$link getNet]
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {$loads + [llength [$net getBTerms]] > 1} {
+      set shared 1
+    }
+    set input [$inst findITerm A]
+    if {!$shared} {
+      set link $input
+    }
+    set net [$input getNet]
   }
   error "scan: $port is driven through more than 16 repeaters"
 }
