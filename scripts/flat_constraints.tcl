@@ -38,7 +38,7 @@ if {$constraint_mode eq "func" && [dict size $mux_pins] != 2} {
 # count the latency and the divided period twice and are left out. The divided clocks start at
 # the bypass mux outputs that the partition's constraints name, still as one clock over the four
 # partitions, since all eight dividers start on one core edge. The partition's clock crossings
-# that the top lacks are added. Everything else, ports and derates included, is the top's.
+# are added. Everything else, ports and derates included, is the top's.
 # A section of the top that is about a partition must be one of those known to stand for its
 # insides, or the flat constraints can't be trusted.
 set macro_sections {"PARTITION VIEWS ON DIVIDED CLOCKS"}
@@ -116,16 +116,30 @@ foreach line $flat_lines {
 }
 
 # PARTITION CROSSINGS
+# Each partition's handshake exceptions come over whole with the registers that they name, which
+# in the flat netlist are those of every partition and the top. The top's own may cover the same
+# paths in shift, with the same bound.
 set crossings {}
+set section ""
 foreach line $chan_lines {
-  if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path)\M.*-from \[get_clocks .*-to \[get_clocks } $line]
-      && $line ni $top_lines} {
+  if {[regexp {^# ([A-Z][A-Z0-9 ]+)$} $line -> section]} continue
+  if {$section eq "CONFIGURATION CROSSINGS" && [string trim $line] ne "" && ![string match #* $line]} {
     lappend crossings $line
   }
 }
-if {[llength $crossings]} {
-  lappend flat_lines "" "# PARTITION CROSSINGS" \
-    "# Each partition's own clock crossings, with the reasons given in its constraints" {*}$crossings
+if {![llength [lsearch -all -regexp $crossings {^set_(max_delay|false_path)\M}]]} {
+  stop_session inputs "$chan_sdc has no exceptions under CONFIGURATION CROSSINGS"
+}
+lappend flat_lines "" "# PARTITION CROSSINGS" \
+  "# Each partition's own clock crossings, with the reasons given in its constraints" {*}$crossings
+
+# An exception from or to a clock takes in that clock's ports as well as the handshake registers.
+set number 0
+foreach line $flat_lines {
+  incr number
+  if {[regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\M.*-(rise_|fall_)?(from|to) \[get_clocks } $line]} {
+    stop_session inputs "flat constraints line $number gives a clock as an end of an exception: [string trim $line]"
+  }
 }
 
 set sdc $timing_out/flat_$timing_mode.sdc

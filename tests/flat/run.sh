@@ -90,14 +90,14 @@ expect parasitics_missing_def "parasitics" \
   OUT_SPEF="$scratch/own/chan.spef" "$layout" -threads 1 -exit scripts/level_parasitics.tcl
 
 # FLAT CONSTRAINTS
-# The generator alone, on the committed functional constraints and on broken copies of the top's.
+# The generator alone, on the committed constraints of both modes and on broken copies of each level's.
 cat > "$scratch/constraints.tcl" <<'EOF'
 proc stop_session {rule text} {
   puts "FAIL $rule: $text"
   exit 1
 }
-set timing_mode func
-set constraint_mode func
+set timing_mode $::env(FLAT_MODE)
+set constraint_mode $::env(FLAT_MODE)
 set timing_out $::env(TIMING_OUT)
 source scripts/flat_constraints.tcl
 puts "wrote $sdc"
@@ -109,13 +109,28 @@ sed 's/u_chan\*\/ctl_clk_div4\]/u_chan*\/ctl_clk_div8]/' "$top_sdc" > "$scratch/
 { cat "$top_sdc"; echo "set_clock_latency -source 100 [get_clocks clk_div2]"; } > "$scratch/latency.sdc"
 { cat "$top_sdc"; echo "set_input_delay -clock clk_core [mean_clock_arrival clk_core] [get_ports rq0_req_valid]"; } \
   > "$scratch/mean_arrival.sdc"
+{ cat "$top_sdc"; echo "set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]"; } \
+  > "$scratch/clock_exception.sdc"
+awk '/^# CONFIGURATION CROSSINGS$/ { exit } { print }' constraints/hlb_chan_func.sdc > "$scratch/chan_no_crossings.sdc"
 mkdir -p "$scratch/out"
-expect_pass constraints_committed \
-  env TIMING_OUT="$scratch/out" "$layout" -threads 1 -exit "$scratch/constraints.tcl"
-for case in renamed_section partition_pin latency mean_arrival; do
-  expect "constraints_$case" "inputs" \
-    env TIMING_OUT="$scratch/out" FLAT_TOP_SDC="$scratch/$case.sdc" "$layout" -threads 1 -exit "$scratch/constraints.tcl"
+for mode in func shift; do
+  expect_pass constraints_committed_$mode \
+    env FLAT_MODE=$mode TIMING_OUT="$scratch/out" "$layout" -threads 1 -exit "$scratch/constraints.tcl"
 done
+# The partition's handshakes keep their exceptions in the flat constraints
+if grep -qx 'set_false_path -hold -from $div2_registers -to $cfg_registers' "$scratch/out/flat_func.sdc"; then
+  echo "CHECK PASS constraints_partition_crossings: the flat constraints hold the partition's crossings"
+else
+  echo "CHECK FAIL constraints_partition_crossings: the partition's crossings are missing from the flat constraints"
+  status=1
+fi
+for case in renamed_section partition_pin latency mean_arrival clock_exception; do
+  expect "constraints_$case" "inputs" \
+    env FLAT_MODE=func TIMING_OUT="$scratch/out" FLAT_TOP_SDC="$scratch/$case.sdc" "$layout" -threads 1 -exit "$scratch/constraints.tcl"
+done
+expect constraints_chan_no_crossings "inputs" \
+  env FLAT_MODE=func TIMING_OUT="$scratch/out" FLAT_CHAN_SDC="$scratch/chan_no_crossings.sdc" "$layout" -threads 1 \
+  -exit "$scratch/constraints.tcl"
 
 # CLOCK-PAIR TABLE
 # Session tables with every expected check at 10 ps, then one fault each.
