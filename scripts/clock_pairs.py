@@ -36,8 +36,8 @@ EXPECTED = {
         ("clk_core", "none", SETUP),
         ("clk_cfg", "none", SETUP),
     ],
-    # Shift holds every scan flop on its scan input, so only the chains and the ring are left. The
-    # ring's chain leaves on a scan output that the tester strobes on clk_core.
+    # Shift holds every scan flop on its scan input, so only the chains, the ring and the handshakes'
+    # synchronizers are left. Each chain's scan ports are on its own clock.
     "shift": [
         ("clk_core", "clk_core", BOTH),
         ("clk_cfg", "clk_cfg", BOTH),
@@ -180,6 +180,20 @@ def main():
     report("pairs", not pair_problems and len(sessions) == len(MODES) * len(CORNERS),
            "; ".join(pair_problems[:6]) + (f" and {len(pair_problems) - 6} more" if len(pair_problems) > 6 else "")
            if pair_problems else "every expected pair and check is timed, and no other")
+
+    # Crossings
+    # A pair with setup alone is bounded by the handshakes' maximum delay, which names registers only.
+    # A port at its worst path would be a port that has lost its hold check.
+    at_ports = []
+    for (mode, corner), rows in sorted(sessions.items()):
+        for (launch, capture, check), row in sorted(rows.items()):
+            if check != "setup" or capture == "none" or (launch, capture, "hold") in rows:
+                continue
+            ends = [name for name in (row["startpoint"], row["endpoint"]) if "/" not in name]
+            if ends:
+                at_ports.append(f"{mode}/{corner} {launch}>{capture} at {' and '.join(ends)}")
+    report("crossings", not at_ports, "; ".join(at_ports[:4]) if at_ports else
+           "every crossing without a hold check runs from register to register")
 
     # Slack
     for (mode, corner), rows in sorted(sessions.items()):

@@ -144,7 +144,7 @@ folder = Path(sys.argv[1])
 folder.mkdir()
 for mode in clock_pairs.MODES:
     for corner in clock_pairs.CORNERS:
-        rows = [f"{launch},{capture},{check},10.0,{check},start,end"
+        rows = [f"{launch},{capture},{check},10.0,{check},start/CLK,end/D"
                 for launch, capture, check in sorted(clock_pairs.expected_checks(mode))]
         text = [f"# mode {mode}, corner {corner}, clocks propagated", ",".join(clock_pairs.SESSION_COLUMNS)]
         (folder / f"pairs_{mode}_{corner}.csv").write_text("\n".join(text + rows + ["# end"]) + "\n")
@@ -171,8 +171,13 @@ sed -i '/^clk_div2,clk_core,hold,/d' "$scratch/unconstrained/pairs_func_fast.csv
 expect pairs_unconstrained "pairs" pairs "$scratch/unconstrained"
 
 variant lost_exception
-sed -i '$i clk_cfg,clk_core,hold,10.0,hold,start,end' "$scratch/lost_exception/pairs_func_slow.csv"
+sed -i '$i clk_cfg,clk_core,hold,10.0,hold,start/CLK,end/D' "$scratch/lost_exception/pairs_func_slow.csv"
 expect pairs_lost_exception "pairs" pairs "$scratch/lost_exception"
+
+variant port_crossing
+sed -i 's|^clk_cfg,clk_core,setup,10.0,setup,start/CLK,end/D$|clk_cfg,clk_core,setup,10.0,setup,start/CLK,scan_out[35]|' \
+  "$scratch/port_crossing/pairs_shift_slow.csv"
+expect pairs_port_crossing "crossings" pairs "$scratch/port_crossing"
 
 variant hold_miss
 sed -i 's/^clk_core,clk_core,hold,10.0,/clk_core,clk_core,hold,-3.5,/' "$scratch/hold_miss/pairs_func_fast.csv"
