@@ -133,6 +133,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports din]
 
 CHAN_SDC = """set div2_mux [get_pins div2_mux/Y]
 set div4_mux [get_pins div4_mux/Y]
+
+# CONFIGURATION CROSSINGS
+# The partitions have no clk_cfg register here, so this names no path.
+set_false_path -hold -from [all_registers -clock clk_cfg] -to [all_registers -clock clk_div2]
 """
 
 
