@@ -226,10 +226,16 @@ driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF.
      - ``clk_core``, each output its chain's clock
      - 100 ps
      - the mean arrival of that clock, or the forwarded clock at its pin
-   * - every port in shift and in scan capture
-     - ``clk_core``, ``clk_cfg``
+   * - ``scan_in``, ``scan_out`` bits 3, 11, 19, 27 and 35 in shift and in
+       scan capture
+     - ``clk_cfg``
      - 3.0 ns
-     - the mean arrival of that clock
+     - the mean ``clk_cfg`` arrival at the block's registers
+   * - ``rq*``, ``pc*``, ``ctl*_rst_n`` and the other scan bits in shift and
+       in scan capture
+     - ``clk_core``
+     - 3.0 ns
+     - the mean ``clk_core`` arrival at the block's registers
 
 The budget is the input or output delay outside the block. Requester ports are
 registers at the pin. The hand-off constraints hold each mean arrival as a
@@ -288,8 +294,11 @@ Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. Every domain but
 ``clk_cfg`` runs on ``clk_core`` through the partitions' bypass muxes, and the
 tester shifts the ``clk_cfg`` chains on the same edges. Scan capture is
 ``test_mode`` high with ``scan_en`` low. Hold both reset pins high during
-shift. In functional use ``test_mode`` and ``scan_en`` are held low, the scan
-inputs are held and the scan outputs are not read.
+shift. Each chain's ports are timed on its own clock, so the ``clk_cfg``
+chains' ports (bits 3, 11, 19, 27 and 35) have their setup and hold checked
+against ``clk_cfg`` and every other scan port against ``clk_core``, all with
+the 3.0 ns budget. In functional use ``test_mode`` and ``scan_en`` are held
+low, the scan inputs are held and the scan outputs are not read.
 
 The block has 36 chains, and none crosses a clock domain. The lengths below are
 those of release 1.1, from the chain table that ``make gate-chains`` traces
@@ -441,9 +450,10 @@ Flat timing times both routed netlists as one design with their extracted
 parasitics, in functional, shift and scan-capture mode at SS and FF. The table
 is a copy of the clock-pair table that ``make flat-timing`` generates from the
 sign-off runs' netlists and parasitics (*layout*). Slack is
-in ps. A hold of "none" is a crossing whose hold check is
-removed and whose setup is bounded by a maximum delay, and a capture clock of
-"none" is a maximum delay that ends where case analysis stops the path.
+in ps. A hold of "none" is a handshake crossing whose hold check is removed
+and whose setup is bounded by a maximum delay. These exceptions run from
+register to register, so no port is among them. A capture clock of "none" is a
+maximum delay that ends where case analysis stops the path.
 
 .. list-table:: Worst slack of each clock pair (flat timing, release run of 2026-12-24)
    :header-rows: 1
@@ -727,6 +737,15 @@ Every pair meets setup and hold. The worst setup is +7.5 ps at SS, between
 ``clk_core`` registers at the top's window rewriter, and the worst hold +5.5 ps
 at FF, in shift and capture.
 
+The table was made while the shift constraints still put every scan port on
+``clk_core`` and the crossing exceptions were written between clocks. Release
+1.1's clock-pair table has the same figures in these rows and names their
+worst paths: ``clk_cfg`` to ``clk_core`` in shift and capture ends at
+``scan_out[35]``, and ``clk_core`` to ``clk_cfg`` in shift at the first flop of
+``u_chan3``'s ``clk_cfg`` chain, both without a hold check. The table has not
+been made again since the ports of the ``clk_cfg`` chains moved to
+``clk_cfg``.
+
 Known weaknesses
 ----------------
 
@@ -761,6 +780,12 @@ Of the views:
   The controller interface should be timed with the block's constraints, or
   flat with its netlist.
 - The register file's figures are estimates from its typical view.
+- The partition's timing view is written in functional mode, where ``scan_en``
+  at 0 closes the scan mux in front of every reset flop. The first flops of its
+  ``clk_div4`` and ``clk_cfg`` chains are such flops in the current build, so
+  its view has no check at ``scan_in[6]`` and ``scan_in[7]``, and the top alone
+  does not time scan bits 10, 11, 18, 19, 26, 27, 34 and 35 into the
+  partitions. Flat timing does.
 - The constraints' port references are chosen at SS. At FF another register
   may lie nearer the mean.
 - The read-back tolerates two warnings: the partition's completion record bits

@@ -498,7 +498,13 @@ periods and need no exception. The exceptions are these:
   still. The paths between ``clk_cfg`` and ``clk_core`` at the top, and between
   ``clk_cfg`` and ``clk_div2`` in a partition, are bounded at one core period
   (952 ps) so that the held word arrives within a period of its toggle, and
-  their hold is not checked.
+  their hold is not checked. In ``shift`` the same handshakes run between
+  ``clk_cfg`` and ``clk_core`` at both levels and are bounded at one 10 ns
+  period. These exceptions run from the registers of one clock to the
+  registers of the other and never name a clock, so no port falls under them.
+  The top leaves the partitions out of both ends, because a partition's
+  timing view has checks against both of its clock pins and the timer counts
+  it as a register of both clocks.
 - The reset pins are asynchronous. The path from each pin is bounded at one
   period of its clock (952 ps for ``rst_core_n``, 10 ns for ``rst_cfg_n``), so
   the pin reaches every first synchronizer stage at both levels within a
@@ -1230,13 +1236,21 @@ divided clock is timed to that clock as forwarded at the boundary.
    * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
      - ``clk_core``, each output its chain's clock
      - 100 ps
-   * - every port in ``shift`` and in scan capture
-     - ``clk_core``, ``clk_cfg``
+   * - ``scan_in``, ``scan_out`` of the ``clk_cfg`` chains in ``shift`` and
+       in scan capture
+     - ``clk_cfg``
+     - 3.0 ns
+   * - ``rq*``, ``pc*``, ``ctl*_rst_n`` and the other scan ports in ``shift``
+       and in scan capture
+     - ``clk_core``
      - 3.0 ns
 
 The requester budget leaves about 540 ps of the core cycle, so every requester
 port is a register at the pin. The shift budget of 3.0 ns of the 10 ns period is
-our own setting for the tester, because the requirements name none. In ``func``
+our own setting for the tester, because the requirements name none. The tester
+shifts each chain on its own clock, so the scan ports of the ``clk_cfg`` chains
+(bit 3 of the top and bit 7 of each partition, top bits 11, 19, 27 and 35)
+count from ``clk_cfg`` and get their hold check against it. In ``func``
 the case analysis holds ``scan_en`` at 0, so only the chains' last flops reach
 the scan outputs, and the tester holds the scan inputs and does not read the
 outputs. The scan ports therefore get 100 ps outside.
