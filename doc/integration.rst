@@ -301,11 +301,9 @@ the 3.0 ns budget. In functional use ``test_mode`` and ``scan_en`` are held
 low, the scan inputs are held and the scan outputs are not read.
 
 The block has 36 chains, and none crosses a clock domain. The lengths below are
-those of release 1.1, from the chain table that ``make gate-chains`` traces
-from the routed netlists of the ECO'd block (*layout*). The latency ECO added
-256 flops to each partition's ``clk_div2`` chains, so those three chains are
-longer than in release 1.0 (4,524, 4,524 and 4,522 flops), and two of them now
-give their input inverted at their output. Every other chain's output has the
+those of release 1.2, from the chain table that ``make gate-chains`` traces
+from the routed netlists (*layout*). The top's three ``clk_core`` chains give
+their input inverted at their output, and every other chain's output has the
 polarity of its input.
 
 .. list-table::
@@ -319,7 +317,7 @@ polarity of its input.
    * - 0, 1, 2
      - top
      - ``clk_core``
-     - 3,190
+     - 3,191 (inverted), 3,191 (inverted), 3,189 (inverted)
    * - 3
      - top
      - ``clk_cfg``
@@ -331,7 +329,7 @@ polarity of its input.
    * - 7 + 8q, 8 + 8q, 9 + 8q
      - ``u_chan{q}``
      - ``clk_div2``
-     - 4,625 (inverted), 4,601 (inverted), 4,604
+     - 4,612, 4,612, 4,610
    * - 10 + 8q
      - ``u_chan{q}``
      - ``clk_div4``
@@ -341,7 +339,7 @@ polarity of its input.
      - ``clk_cfg``
      - 40
 
-The longest chain takes 4,625 shift cycles, 46.3 us a load at 100 MHz. The
+The longest chain takes 4,612 shift cycles, 46.1 us a load at 100 MHz. The
 synchronizer stages, the dividers with their ``div_sync`` start register, the
 controllers' reset register and the top's phase counter are off the chains.
 
@@ -424,8 +422,11 @@ committed.
 
 The corners are the kit's SS, TT and FF libraries. The kit has one set of
 extraction rules, so the three SPEF files hold the same extraction. The
-register file has a typical view only, which every corner takes with a 10%
-derate. The capture constraints are the shift constraints with ``scan_en`` held
+register file has a typical view only. The constraints derate its delays by
+1.55 late and 0.67 early and its setup checks by 1.55, which is the kit's own
+spread of a flop's clock-to-output from TT to SS (1.47) and FF (0.71) with 5%
+of on-chip variation on top, so every figure that includes a register-file
+path is an estimate. The capture constraints are the shift constraints with ``scan_en`` held
 at 0, as flat timing takes them, and the reasons for every exception stand in
 the project's constraints, since the written files carry no comments.
 
@@ -759,12 +760,9 @@ Open in the sign-off list:
 
 Of the design:
 
-- A ring read of a window mask needs at least 12 ``clk_cfg`` cycles between its
-  address byte and its data byte at the top node. A ring master that sends them
-  closer reads a stale mask.
-- In release 1.0 a command outstanding for more than 65,535 ``clk_div2``
-  cycles reports its latency modulo 65,536, and may feed a short latency into
-  the score. Release 1.1 reports min(255, L) for any latency L.
+- A ring read of a window mask fetches the mask through a handshake after the
+  address byte, so a ring master that sends the data byte sooner than the
+  interface specification allows (Configuration ring) reads a stale mask.
 - A bank reads full for one extra ``clk_div2`` cycle when an issue and a
   completion to it meet at a count of 7.
 - In the netlists the scan outputs carry the chains' last flops, so in
