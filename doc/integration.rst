@@ -753,7 +753,7 @@ Known weaknesses
 Open in the sign-off list:
 
 - The block's outline is 457.920 x 228.960 um (104,845 um2) against the goal of
-  100,000 um2, and the top uses 39.0% of its rows against 62%. The band between
+  100,000 um2, and the top uses 39.2% of its rows against 62%. The band between
   the partitions and the north edge is sized by the wiring that crosses it, and
   five floorplan attempts at the smaller outline did not route. The chip must
   reserve the larger outline.

@@ -1593,7 +1593,7 @@ Open misses
 Each stands in ``signoff/pending`` with its figure.
 
 - The top's outline is 104,845 um2 against the goal of 100,000 um2, and its
-  utilization 39.0% of its rows against 62%. The band is sized by the wiring
+  utilization 39.2% of its rows against 62%. The band is sized by the wiring
   that crosses it. Five attempts at the 100,000 um2 outline did not route
   (runs of 2026-12-23, floorplan attempts record, and Horizontal demand at 62%
   above).

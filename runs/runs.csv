@@ -64,3 +64,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-25 release 1.1 release run,hlb_chan,sign-off (hlb_chan-eco --release) from a clean checkout,f58de1f,8.9,0,5.1,not run,0,13938,75236,SIGNOFF PASS 28 checks; ECO layout byte-identical to the recorded run's
 2026-12-25 release 1.1 release run,hlb_top,sign-off (hlb_top-eco --release) from a clean checkout,f58de1f,12.9,0,15.5,not run,0,9297,69083,SIGNOFF FAIL: frozen (tool stops on start equal to final) and outline goal; both listed; 162.4 mW block
 2026-12-25 release 1.1 top without release bars,hlb_top,sign-off (hlb_top-eco) from a clean checkout,f58de1f,12.9,0,15.5,not run,0,9297,69083,SIGNOFF OPEN 29 passed; open frozen (tool) and outline goal; both listed
+2026-12-25 release 1.2 first layout,hlb_top,ECO session at SS (layout extraction),9405a27,-29.7,-68.9,15.0,0,0,not run,not run,reorder buffer 2 read enable: round trip band-column-band-column; gate copy beside its source took it to +17.7
+2026-12-25 release 1.2 recorded sign-off,hlb_chan,sign-off (hlb_chan --record),d02d1a3,17.0,0,8.8,not run,0,13800,73282,SIGNOFF PASS 27 checks; IR 0.328/0.329%; 13.18 mW
+2026-12-25 release 1.2 recorded sign-off,hlb_top,sign-off (hlb_top --record),d02d1a3,19.5,0,16.1,not run,0,9353,68887,SIGNOFF OPEN 28 passed; outline goal open (listed); IR 1.455/1.402%; 162.1 mW block
+2026-12-25 release 1.2 flat timing,flat,flat timing on the sign-off parasitics,d02d1a3,20.3,0,2.1,not run,not run,not run,not run,every clock pair in func shift capture at SS and FF; clk_cfg chains' scan ports with hold

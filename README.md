@@ -10,97 +10,86 @@ ports and registers are in `doc/interface.rst`.
 
 ![Routed top level: four partitions on the south edge, the SRAM column between u_chan1 and u_chan2, the band above, M7 supply straps and the chip network's stripes](runs/hlb_top_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 with one functional ECO on the partition, made on release 1.0's routed
-database. The completion record's latency field and the latency that each channel's moving average
-takes are now min(255, L) for a command outstanding L `clk_div2` cycles, however long; release 1.0
-reported L modulo 65,536 for a command held past 65,535 cycles. The design plan (Latency ECO) gives
-the logic and its derivation, the design review its five findings, the run record "Release 1.1:
-latency ECO" the ECO's figures, and the run record "Release 1.1" the release run. Release 1.1 is
-commit f58de1f. From a clean checkout of it and an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` ran once in full on 2026-12-25, after the recorded runs of both ECO
-configurations (commit 6ce5887). The ECO came out byte for byte as in the recorded runs.
+Release 1.2 lays both levels out again from release 1.1's RTL with two defects mended, and signs
+them off with constraints that check what release 1.1's left out. The latency ECO of release 1.1 is
+now part of the RTL, model and partition bench, and release 1.1's ECO rules (`tools/eco.mk`,
+`flow/eco_copy.mk`, `flow/hlb_chan/function_eco.tcl`, `flow/eco_edits.tcl`, the `scripts/eco_*`
+scripts, `signoff/*_eco*.toml`, `designs/*_eco.json` and the patches in `eco/`) stay in the tree
+outside the build and CI. They run at release 1.1's commit f58de1f, as do the floorplan attempts
+in `flow/attempts` (`make floorplan-attempt-NAME`). The run record "Release 1.2" gives the runs.
 
 What changes for the chip:
 
-- The latency field, and through the moving average the scores, for commands held past 65,535
-  `clk_div2` cycles. Nothing else that the ports or registers show changes.
-- Each partition has 1,881 cells more and 366 fewer: an age flag of two flops for each of its 128
-  timestamp entries, a flag read beside each table's issue-time read, and new moving-average
-  cones. Its pins, pin order, outline and the place of every other cell are unchanged, and the new
-  flops hang on existing leaf nets of the clock tree. Setup +8.9 ps and hold +5.1 ps at sign-off
-  (+8.4 and +3.8 before), 13.27 mW at TT (13.03), IR drop unchanged.
-- The partition's `clk_div2` scan chains are 4,625, 4,601 and 4,604 flops long (4,524, 4,524 and
-  4,522), and the first two now invert between input and output (integration notes, Test).
-- The top's database is release 1.0's, unchanged, and signs off with the ECO'd partition's views
-  at the same slack (+12.9 ps setup, +15.5 ps hold). The block takes 162.4 mW at TT (161.4).
+- A completion that names a free tag is dropped and counted also when the partition issues that
+  tag on the `clk_div2` edge that captures the completion (interface specification, Where requests
+  meet). Release 1.1 took it as the new command's completion, gave its status and info to that
+  request with a latency from the tag's previous issue, and miscounted the bank's occupancy.
+- A ring read of a window mask with B2 12 or more `clk_cfg` edges after B1 at the top node returns
+  that window's mask. Release 1.1 returned the previously read window's mask in about one read in
+  a hundred at 12 to 15 edges.
+- The shift and capture constraints of both levels, and the hand-off views' constraints, reference
+  the five `clk_cfg` chains' scan ports (top bits 3, 11, 19, 27 and 35) to `clk_cfg` with the
+  tester's 3.0 ns, so their hold is checked, and the ring handshakes' exceptions name registers
+  only.
+- The register file's typical view is derated by 1.55 late and 0.67 early, the kit's own spread
+  from TT to SS and FF with on-chip variation on top, so every figure that includes a register-file
+  path is an estimate.
+- New layouts of both levels: pins, outlines and floorplans as before, new placement, clock trees
+  and routing. The scan chains are 4,612, 4,612 and 4,610 flops long on each partition's `clk_div2`
+  and 3,191, 3,191 and 3,189 on the top's `clk_core`, whose outputs now invert (integration
+  notes, Test mode and scan).
 
-| level | release run (`--release`), 2026-12-25 | recorded run (`--record`), 2026-12-24 | what fails |
-|---|---|---|---|
-| `hlb_chan` (`hlb_chan-eco`) | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | nothing |
-| `hlb_top` (`hlb_top-eco`) | SIGNOFF FAIL, 28 passed; frozen and goals failed | SIGNOFF FAIL, 28 passed; frozen failed, goals open; a whole run without the bars on 2026-12-25 after the frozen row was listed: SIGNOFF OPEN, 29 passed, frozen and goals open | the outline goal (listed, as in release 1.0); the frozen check stops on a start equal to the final layout (listed as a fault of the tool, `make eco-top-unchanged` stands in and passes) |
+| level | recorded run (`--record`), 2026-12-25 | what is open |
+|---|---|---|
+| `hlb_chan` | SIGNOFF PASS, 27 checks passed | nothing |
+| `hlb_top` | SIGNOFF OPEN, 28 checks passed, goals open | the outline goal, 104,845 um2 against 100,000 (listed, as in release 1.0 and 1.1) |
 
-The partition of release 1.1 is signed off under the release bars. The top is not, as in release
-1.0, whose release run failed on the outline goal alone; release 1.1's adds only the frozen row
-that the tool cannot judge. Every own step passed on the ECO'd block in the release run: the
-equivalence proofs against the patched RTL, the gate-level runs with scan shift through all 36
-chains, the hand-off views of both levels, flat timing (worst setup +7.5 ps at SS, worst hold
-+6.4 ps at FF), the clock-tree report, the target scripts with the top's listed utilization open,
-and the comparison of the top with release 1.0's. `make signoff` exited 2 on the top's release
-verdict alone.
+The partition is signed off. The top passes every check of the sign-off tool but its listed
+outline goal. Every own step passed on the same layouts: the equivalence proofs of both levels
+against the RTL, the gate-level runs with scan shift through all 36 chains, the hand-off views of
+both levels, flat timing in func, shift and scan capture with the `clk_cfg` chains' scan ports
+timed for hold (worst setup +20.3 ps at SS, worst hold +2.1 ps at FF), the clock-tree report and
+the target scripts with the top's listed utilization open. The release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout) has not been run on release 1.2, and the steps of
+`make signoff` ran in parts, as the run record says.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 1af78f9. From a clean checkout of it, built from an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` ran once in full on 2026-12-24: the sign-off tool under its
-release bars on the partition and then the top, the equivalence proofs, the gate-level runs, the
-hand-off views with their read-back, flat timing with the clock-pair table, the clock-tree report
-and the target scripts. The run is recorded in the run record "Release 1.0"
-(`runs/2026-12-24-release.rst`).
-
-| level | release run (`--release`) | without the release bars | what fails |
-|---|---|---|---|
-| `hlb_chan` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS (integration pass, same GDS) | nothing |
-| `hlb_top` | SIGNOFF FAIL, 29 checks passed, goals failed | SIGNOFF OPEN, 27 passed, goals open (full run with `--record` on the same layouts, 2026-12-24) | the outline goal, 104,845 um2 against 100,000 |
-
-The partition is signed off. The top is not: it passes every check of the sign-off tool but its
-outline goal, which is listed in `signoff/pending` and which the release bars do not let stand
-open. Every own step of `make signoff` passed: the equivalence proofs of both levels, the gate-level
-runs, the hand-off views and their read-back at SS, TT and FF, flat timing in func, shift and scan
-capture at SS and FF, the clock-tree report, and the target scripts, where only the top's
-utilization (39.0% against 62%) stands open as listed. `make signoff` therefore exited 2 on the
-top's release verdict alone.
-
-What the chip receives, from `make handoff` on the final routed databases
-(`build/hlb_chan/6_final.odb` and `build/hlb_top/7_eco.odb`), is listed under Hand-off views below.
+Release 1.1 (commit f58de1f) is release 1.0 with the latency ECO made on release 1.0's routed
+partition (run records "Release 1.1: latency ECO" and "Release 1.1"). Its partition signed off
+under the release bars (SIGNOFF PASS); its top failed only the outline goal and the sign-off tool's
+frozen check, which stops on a start equal to the final layout. Release 1.0 (commit 1af78f9, run
+record "Release 1.0") signed off its partition (SIGNOFF PASS) and failed its top on the outline
+goal alone.
 
 ## Targets and results
 
-Figures are from the recorded sign-off runs of release 1.1 of 2026-12-24 (the ECO configurations,
-with the own steps on the ECO'd block), which the release run of 2026-12-25 gave again, except
-where the run column names another run. Release
-1.0's figures are in its run record. The run table is `runs/runs.csv`. The RTL is frozen
-at 35b196d.
+Figures are from the recorded sign-off runs of release 1.2 of 2026-12-25 and the own steps on the
+same layouts (run record "Release 1.2"), except where the run column names another run. Earlier
+releases' figures are in their run records. The run table is `runs/runs.csv`. Every figure that
+includes a register-file path rests on the register file's typical view, derated as the
+integration notes give, and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core 952 ps, setup and hold at SS and FF, func and shift | met | hlb_chan: 42 of 42 slack items, setup +8.9 ps, hold +5.1 ps; hlb_top: 45 of 45 through the partition's views, setup +12.9 ps, hold +15.5 ps; flat: every clock pair in func, shift and scan capture, worst setup +7.5 ps at SS, worst hold +6.4 ps at FF | sign-off (both levels); flat timing on the sign-off parasitics |
+| clk_core 952 ps, setup and hold at SS and FF, func and shift | met | hlb_chan: 42 of 42 slack items, setup +17.0 ps, hold +8.8 ps; hlb_top: 45 of 45 through the partition's views, setup +19.5 ps, hold +16.1 ps; flat: every clock pair in func, shift and scan capture, the `clk_cfg` chains' scan ports with their hold checked, worst setup +20.3 ps at SS, worst hold +2.1 ps at FF (estimates where a register-file path is among them) | sign-off (both levels); flat timing on the sign-off parasitics |
 | requests per core cycle | 4.0 | 4.0 (1,621 cycles of the workload run) | sign-off bench |
-| partition size | about 67,000 placed instances | 75,236 cells after the tree, repair, routing and the ECO (73,721 in release 1.0) | partition's sign-off |
-| whole block | about 300,000 placed instances | 370,027 cells without fill and taps | SLVT script on the final DEFs |
-| starting utilization | 68% partition, 62% top | 69.5% partition; 39.0% top (open), 62.4% and 63.6% reached by floorplan attempts that did not route | floorplan check on the final DEFs |
+| partition size | about 67,000 placed instances | 73,282 cells after the tree, repair and routing | partition's sign-off |
+| whole block | about 300,000 placed instances | 362,015 cells without fill and taps | SLVT script on the final DEFs |
+| starting utilization | 68% partition, 62% top | 70.4% partition; 39.2% top (open), 62.4% and 63.6% reached by floorplan attempts that did not route | floorplan check on the final DEFs |
 | outline | 2:1; goals 17,700 and 100,000 um2 | 2:1 at the top (the partition 1.82:1); 17,658 um2 partition (met), 104,845 um2 top (open) | sign-off goals item |
 | plain channels | at most 12 um | 6.912 to 6.948 um, no cell in a channel | floorplan check on the final DEF |
 | M7 reserved for the chip network | one third | 33.2% in 38 stripes of 4 um, no wire or shape of the block in them | floorplan check on the final DEF |
 | routing, DRC, LVS | clean | both levels: no router violation, no DRC marker judged, LVS clean | sign-off (both levels) |
-| SLVT share | at most 32% of cells | 3.5% partition, 13.5% top, 5.4% block | SLVT script on the final DEFs |
-| insertion delay and skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | flat at SS: clk_core insertion 567.9 ps, skew 70.7 ps block-wide and 26.8 ps in a partition; clk_div2 548.2 ps and 65.9 ps; clk_div4 541.8 ps and 54.4 ps; every crossing register pair within -35.2 to +30.0 ps; at FF block-wide core skew 63.3 ps | clock-tree report on the sign-off parasitics |
-| IR drop | 1.5% per level, 3% summed per rail | hlb_chan 0.324% VDD, 0.247% VSS; hlb_top 1.120% VDD, 1.430% VSS; summed 1.445% VDD and 1.677% VSS | sign-off (both levels); IR sum |
-| power at TT on the workload | reported | 13.27 mW a partition; 162.4 mW the block | sign-off power (both levels) |
-| coverage of the RTL | 90% of lines and branches | hlb_chan 99.6% and 98.3%; hlb_top 99.6% and 98.9% (patched RTL) | sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 in control (85% and 70% at a release) | hlb_chan 27 of 30, control 17 of 20 with its own bench; hlb_top 30 of 30, control 19 of 20 (patched RTL) | sign-off mutants |
-| equivalence of the final netlists | proved | proved at both levels against the patched RTL, the top with the partitions and register files compared at their pins; the ECO'd partition also against its resynthesized netlist | equivalence proofs |
+| SLVT share | at most 32% of cells | 3.0% partition, 17.7% top, 5.8% block | SLVT script on the final DEFs |
+| insertion delay and skew | 650 / 765 ps, 60 / 120 ps, 120 ps at crossings | flat at SS: clk_core insertion 527.0 ps, skew 62.6 ps block-wide and 20.0 ps in a partition; clk_div2 523.8 ps and 48.2 ps; clk_div4 501.3 ps and 42.1 ps; every crossing register pair within -30.4 to +29.7 ps; at FF block-wide core skew 51.5 ps | clock-tree report on the sign-off parasitics |
+| IR drop | 1.5% per level, 3% summed per rail | hlb_chan 0.328% VDD, 0.329% VSS; hlb_top 1.455% VDD, 1.402% VSS; summed 1.783% VDD and 1.731% VSS | sign-off (both levels); IR sum |
+| power at TT on the workload | reported | 13.18 mW a partition; 162.1 mW the block | sign-off power (both levels) |
+| coverage of the RTL | 90% of lines and branches | hlb_chan 99.6% and 98.3%; hlb_top 99.6% and 99.0% | sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 in control (85% and 70% at a release) | hlb_chan 27 of 30, control 19 of 20 (17 with its own bench); hlb_top 30 of 30, control 19 of 20 | sign-off mutants |
+| equivalence of the final netlists | proved | proved at both levels against the RTL, the top with the partitions and register files compared at their pins | equivalence proofs |
 | gate-level runs | pass | sign-off's twelve runs on both netlists of both levels; scan shift through all 36 chains; divider phases after reset and after scan; four-state run after reset | sign-off gatesim; gate-level runs |
 | hand-off views | built and read back | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, func, shift and capture constraints of both levels read back; nine broken copies fail | hand-off views |
 
@@ -108,12 +97,7 @@ at 35b196d.
 
 Each open item stands in `signoff/pending` with its figure.
 
-- Release 1.1's top configuration fails the sign-off tool's frozen check, which stops on a start
-  equal to the final layout, the whole of what release 1.1 keeps of the top. It is listed as a
-  fault of the tool, and `make eco-top-unchanged` (the top's DEF, netlist and database equal to
-  release 1.0's) stands in. It was tried again on 2026-12-25 and stopped the same way.
-
-- The top's outline is 104,845 um2 against the goal of 100,000 um2, and its utilization 39.0% of
+- The top's outline is 104,845 um2 against the goal of 100,000 um2, and its utilization 39.2% of
   its rows against 62%. The band between the partitions and the north edge is 30 um tall because
   of the wiring that crosses it, not because of its cells. Three different attempts at the 100,000
   um2 outline, after five trials of the first, missed: a band supply grid without stacks to M7
@@ -126,9 +110,9 @@ Each open item stands in `signoff/pending` with its figure.
   top's own cell area after repair (about 80% of the rows at 62%) and its steering path, which
   fills the rows under the requester pins. The run records "Top floorplan at 62%" and "Top
   floorplan at 62%, second record" give the attempts, and the design plan (Floorplan) the
-  derivations. The attempts stand as patches in `flow/attempts`, and `make floorplan-attempt-NAME`
-  rebuilds one in a copy of the tree through the top's global route. Release 1.0's floorplan stays
-  the design.
+  derivations. The attempts stand as patches in `flow/attempts`, and at commit f58de1f `make
+  floorplan-attempt-NAME` rebuilds one in a copy of the tree through the top's global route.
+  Release 1.0's floorplan stays the design.
 - Four mutants survive the benches, with their reasons in the run record "Surviving mutants after
   the corners run". Three move only the cycle of a clock-domain crossing within what the interface
   specification allows, and one shows the tag error count from before a core reset in the window
@@ -136,7 +120,7 @@ Each open item stands in `signoff/pending` with its figure.
   mutant to the 16 `clk_cfg` cycles that the specification gives for the new count to show
   (latest cycle 9 in 300 resets, run of 2026-12-25). A fifth survivor (the
   partition's reset bypass) is proved equivalent by the project's own formal proof, run in the unit
-  benches after the release commit. The sign-off tool's proof did not decide it.
+  benches. The sign-off tool's proof did not decide it.
 
 Known weaknesses are listed in the design plan (Known weaknesses) and, for the chip, in the
 integration notes.
@@ -148,7 +132,11 @@ for a reason from the sign-off runs: its gate-level check failed on every netlis
 because three core-to-divided crossings moved on the edge where the divided clock rises (the
 divided reset, the queues' write position and the completion lanes' taken flags). They now hold
 still across those edges, and the check passes all nine runs on the synthesized partition. From
-here an RTL change needs a reason from a report, a review row or a failing test.
+here an RTL change needs a reason from a report, a review row or a failing test. Since the freeze
+the RTL has changed three times, each with a test that fails before the change: the latency age
+flag of release 1.1 (`latency_wrap`), and in release 1.2 the completion judged against its tag
+before the capture edge (`cpl_issue_edge`) and the window table's read port after a borrow
+(`mask_read`).
 
 ## Building and testing
 
@@ -162,15 +150,15 @@ The test command, which CI runs through `.ci/run`:
     make -k -j5 ci
 
 It runs the unit testbenches and the check scripts' bad inputs, the RTL coverage, the sign-off
-tool's source checks (lock, design, testbench, mutants) on both levels, the flow at full size
-through detailed routing, the final repair and GDS at both levels, the sign-off tool's early
+tool's source checks (lock, design, testbench, coverage, mutants) on both levels, the flow at full
+size through detailed routing, the final repair and GDS at both levels, the sign-off tool's early
 check on each placed level, the floorplan, scan and cut checks, the sign-off tool's routing and
-slack checks on both routed levels, the equivalence proofs and the gate-level runs. It then
-applies the ECO patches in `eco/` to a copy of the tree and runs the patched copy's benches
-(`make eco-benches`: the partition bench with its `latency_wrap` test, the model's self-test and
-the top bench's `latency_wrap` run). A router violation or a negative slack that `signoff/pending`
-does not list fails it. The ECO's layout stage and the sign-off of release 1.1 do not run in CI;
-`make signoff` runs them.
+slack checks on both routed levels, the equivalence proofs and the gate-level runs, and then the
+model's self-test and the top bench's runs that its patches add (`make top-benches`:
+`latency_wrap` and `mask_read`). The top bench is the specification's own, so these runs are
+patches in `tests/top/patches` that `tests/top/run.sh` applies to a copy of it. A router violation
+or a negative slack that `signoff/pending` does not list fails it. The full sign-off does not run
+in CI; `make signoff` runs it.
 
 The layout of both levels and then the top's routed checks make the longest chain. The other steps
 run beside it in two more chains, in the order the Makefile's CI section gives. Every step's thread
@@ -178,15 +166,12 @@ count is fixed there (a layout stage 8, the benches and proofs 4, a sign-off run
 the three chains never take more than the machine's 15 cores and a run repeats exactly. With `-k`
 a failed step stops the rest of its chain, while the other chains run on, and the run fails.
 
-`make signoff` signs off release 1.1. It builds release 1.0, applies the ECO (`make eco`: the
-patched copy in `build/eco/src`, its synthesis, the ECO stage on the routed partition, the views and
-the GDS), runs the full sign-off of the partition's and then the top's ECO configuration (one at a
-time), then, in the patched copy, flat timing with the clock-pair table, the clock-tree report and
-the target scripts, and copies release 1.1's clock-pair and chain tables to `runs/release-1.1/`.
-The equivalence proofs, the gate-level runs and the hand-off views of the ECO'd block run beside
-the sign-off runs. `make signoff-base` runs the same steps on release 1.0's layouts with their own
-configurations (`runs/clock_pairs.csv`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
-applies the release bars, which compare every figure with that record. Other targets: `make synth`, `make place`,
+`make signoff` builds both levels and runs the full sign-off of the partition and then the top
+(one at a time), then flat timing with the clock-pair table (`runs/clock_pairs.csv`), the
+clock-tree report and the target scripts. The equivalence proofs, the gate-level runs with the
+chain table (`runs/scan_chains.csv`) and the hand-off views run beside the sign-off runs.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
+release bars, which compare every figure with that record. Other targets: `make synth`, `make place`,
 `make route`, `make gds`, `make images`, `make count`, `make sizes` (floorplan sizes from the
 committed counts), `make coverage`, `make model` (the Murphi models, outside CI).
 
