@@ -9,9 +9,9 @@ hard macro (``hlb_top``) that holds four copies of the channel partition
 provide and what it can rely on. The ports, registers and behaviour are in the
 interface specification, and the budgets and targets in the design plan.
 
-Unless a row says otherwise, the figures below come from the release runs of
-2026-12-24 (``make signoff`` with the hand-off views, on the layouts of release
-1.0, run record "Release 1.0"). Figures that follow the floorplan, the power
+Unless a row says otherwise, the figures below come from the recorded runs of
+release 1.2 of 2026-12-25 (the steps of ``make signoff`` with the hand-off
+views, run record "Release 1.2"). Figures that follow the floorplan, the power
 grid or the clock trees will move with any new layout and are marked *layout*
 where they appear.
 
@@ -145,32 +145,32 @@ port. Each figure lies midway between the early and the late arrival with the
      - TT
      - FF
    * - ``clk_core`` at the 1,692 requester input registers, mean
-     - 534.5
-     - 396.7
-     - 320.2
+     - 490.4
+     - 370.1
+     - 302.4
    * - same, spread
-     - 525.8 to 545.9
-     - 386.7 to 409.1
-     - 309.4 to 333.3
+     - 482.1 to 511.2
+     - 361.5 to 387.4
+     - 293.1 to 318.4
    * - ``clk_core``, mean over every register of the clock
-     - 534.7
-     - 396.6
-     - 319.8
+     - 493.2
+     - 371.9
+     - 303.7
    * - ``clk_cfg``, mean over every register of the clock
-     - 256.3
-     - 195.1
-     - 161.2
+     - 331.4
+     - 253.4
+     - 208.9
    * - ``ctl{q}_clk_div2`` at its pin, over the four partitions
-     - 368.0 to 399.5
-     - 270.6 to 301.1
-     - 217.3 to 246.5
+     - 347.5 to 364.4
+     - 258.0 to 274.6
+     - 208.7 to 224.8
    * - ``ctl{q}_clk_div4`` at its pin, over the four partitions
-     - 459.7 to 491.4
-     - 338.1 to 368.8
-     - 270.1 to 299.4
+     - 440.7 to 457.9
+     - 327.4 to 343.9
+     - 263.5 to 279.5
 
-Note that each partition's ``ctl{q}_clk_div4`` reaches its pin about 92 ps
-(SS), 68 ps (TT) or 53 ps (FF) after ``ctl{q}_clk_div2``, although both rise on
+Note that each partition's ``ctl{q}_clk_div4`` reaches its pin about 94 ps
+(SS), 69 ps (TT) or 55 ps (FF) after ``ctl{q}_clk_div2``, although both rise on
 the same core edge. The partition delays its ``clk_div4`` tree ahead of the
 divider mux so that its own ``clk_div4`` registers land with its ``clk_core``
 registers, and the forwarded pin is taken after that delay. A controller that
@@ -375,16 +375,16 @@ of that figure.
      - VSS
      - Limit
    * - ``hlb_chan`` (full sign-off)
-     - 0.324%
-     - 0.247%
+     - 0.328%
+     - 0.329%
      - 1.5%
    * - ``hlb_top`` (full sign-off)
-     - 1.120%
-     - 1.430%
+     - 1.455%
+     - 1.402%
      - 1.5%
    * - summed (IR sum of the targets)
-     - 1.445%
-     - 1.677%
+     - 1.783%
+     - 1.731%
      - 3%
 
 All three rows are *layout* figures.
@@ -456,7 +456,7 @@ and whose setup is bounded by a maximum delay. These exceptions run from
 register to register, so no port is among them. A capture clock of "none" is a
 maximum delay that ends where case analysis stops the path.
 
-.. list-table:: Worst slack of each clock pair (flat timing, release run of 2026-12-24)
+.. list-table:: Worst slack of each clock pair (flat timing, recorded runs of release 1.2, 2026-12-25)
    :header-rows: 1
    :widths: 12 20 20 12 12 12 12
 
@@ -470,282 +470,275 @@ maximum delay that ends where case analysis stops the path.
    * - capture
      - ``clk_cfg``
      - ``clk_cfg``
-     - 3562.5
-     - 56.4
-     - 4131.0
-     - 21.5
+     - 3440.0
+     - 54.6
+     - 4063.9
+     - 20.8
    * - capture
      - ``clk_cfg``
      - ``clk_core``
-     - 6360.7
+     - 9678.5
      - none
-     - 6679.6
+     - 9853.8
      - none
    * - capture
      - ``clk_core``
      - ``clk_cfg``
-     - 9728.8
+     - 9754.7
      - none
-     - 9877.3
+     - 9885.0
      - none
    * - capture
      - ``clk_core``
      - ``clk_core``
-     - 5361.8
-     - 37.6
-     - 5952.4
-     - 5.5
+     - 5326.5
+     - 34.4
+     - 5970.2
+     - 2.1
    * - func
      - ``clk_cfg``
      - ``clk_cfg``
-     - 3562.5
-     - 56.4
-     - 4131.0
-     - 21.5
+     - 3440.0
+     - 54.6
+     - 4063.9
+     - 20.8
    * - func
      - ``clk_cfg``
      - ``clk_core``
-     - 673.3
+     - 685.6
      - none
-     - 821.8
+     - 827.3
      - none
    * - func
      - ``clk_cfg``
      - ``clk_div2``
-     - 451.9
+     - 630.5
      - none
-     - 722.6
+     - 805.8
      - none
    * - func
      - ``clk_cfg``
      - none
-     - 9144.4
+     - 9011.2
      - none
-     - 9570.8
+     - 9503.1
      - none
    * - func
      - ``clk_core``
      - ``clk_cfg``
-     - 770.1
+     - 706.7
      - none
-     - 862.7
+     - 837.0
      - none
    * - func
      - ``clk_core``
      - ``clk_core``
-     - 7.5
-     - 37.6
-     - 239.7
-     - 15.7
+     - 33.2
+     - 34.4
+     - 272.3
+     - 16.4
    * - func
      - ``clk_core``
      - ``clk_div2``
-     - 98.2
-     - 72.9
-     - 421.0
-     - 32.5
+     - 148.1
+     - 67.3
+     - 446.4
+     - 31.9
    * - func
      - ``clk_core``
      - ``clk_div4``
-     - 360.0
-     - 104.8
-     - 583.6
-     - 63.9
+     - 461.0
+     - 113.5
+     - 628.7
+     - 56.3
    * - func
      - ``clk_core``
      - none
-     - 131.0
+     - 330.8
      - none
-     - 541.5
+     - 631.9
      - none
    * - func
      - ``clk_div2``
      - ``clk_cfg``
-     - 680.8
+     - 720.2
      - none
-     - 829.3
+     - 845.3
      - none
    * - func
      - ``clk_div2``
      - ``clk_core``
-     - 117.8
-     - 104.3
-     - 481.4
-     - 45.0
+     - 125.6
+     - 92.1
+     - 465.3
+     - 41.1
    * - func
      - ``clk_div2``
      - ``clk_div2``
-     - 275.0
-     - 52.5
-     - 1067.6
-     - 15.3
+     - 316.3
+     - 45.9
+     - 1079.2
+     - 16.5
    * - func
      - ``clk_div2``
      - ``clk_div4``
-     - 1268.8
-     - 144.1
-     - 1533.7
-     - 68.1
+     - 1364.4
+     - 150.1
+     - 1570.4
+     - 62.7
    * - func
      - ``clk_div2``
      - ``ctl0_clk_div2``
-     - 410.0
-     - 276.4
-     - 800.0
-     - 135.9
+     - 470.2
+     - 267.1
+     - 834.8
+     - 131.2
    * - func
      - ``clk_div2``
      - ``ctl1_clk_div2``
-     - 410.2
-     - 275.7
-     - 800.0
-     - 135.9
+     - 468.8
+     - 269.0
+     - 834.6
+     - 132.0
    * - func
      - ``clk_div2``
      - ``ctl2_clk_div2``
-     - 410.1
-     - 275.4
-     - 800.0
-     - 135.8
+     - 470.6
+     - 266.6
+     - 834.6
+     - 131.0
    * - func
      - ``clk_div2``
      - ``ctl3_clk_div2``
-     - 411.3
-     - 275.1
-     - 800.6
-     - 135.7
+     - 470.2
+     - 267.0
+     - 834.8
+     - 131.1
    * - func
      - ``clk_div4``
      - ``clk_div2``
-     - 1521.7
-     - 59.6
-     - 1691.7
-     - 19.6
+     - 1536.7
+     - 69.2
+     - 1692.9
+     - 26.9
    * - func
      - ``clk_div4``
      - ``ctl0_clk_div4``
-     - 3114.0
-     - 391.7
-     - 3358.4
+     - 3127.6
+     - 363.8
+     - 3350.5
      - 187.6
    * - func
      - ``clk_div4``
      - ``ctl1_clk_div4``
-     - 3104.3
-     - 398.3
-     - 3354.4
-     - 191.8
+     - 3117.7
+     - 369.5
+     - 3342.3
+     - 194.7
    * - func
      - ``clk_div4``
      - ``ctl2_clk_div4``
-     - 2891.9
-     - 577.3
-     - 3246.9
-     - 285.5
+     - 2771.6
+     - 657.8
+     - 3185.9
+     - 334.3
    * - func
      - ``clk_div4``
      - ``ctl3_clk_div4``
-     - 2672.2
-     - 767.3
-     - 3126.2
-     - 388.6
+     - 2742.3
+     - 685.4
+     - 3163.0
+     - 353.7
    * - func
      - ``ctl0_clk_div2``
      - ``clk_div2``
-     - 69.1
-     - 124.4
-     - 569.3
-     - 62.5
+     - 21.2
+     - 138.3
+     - 584.1
+     - 54.8
    * - func
      - ``ctl0_clk_div4``
      - ``clk_div4``
-     - 1477.6
-     - 159.4
-     - 1647.8
-     - 64.1
+     - 1477.4
+     - 170.8
+     - 1642.4
+     - 69.4
    * - func
      - ``ctl1_clk_div2``
      - ``clk_div2``
-     - 68.6
-     - 125.4
-     - 569.4
-     - 62.9
+     - 20.7
+     - 138.9
+     - 583.7
+     - 55.1
    * - func
      - ``ctl1_clk_div4``
      - ``clk_div4``
-     - 1477.1
-     - 160.5
-     - 1646.8
-     - 64.6
+     - 1476.9
+     - 171.0
+     - 1641.5
+     - 70.1
    * - func
      - ``ctl2_clk_div2``
      - ``clk_div2``
-     - 67.4
-     - 125.4
-     - 568.6
-     - 63.0
+     - 20.3
+     - 140.9
+     - 583.4
+     - 56.0
    * - func
      - ``ctl2_clk_div4``
      - ``clk_div4``
-     - 1477.0
-     - 160.2
-     - 1646.1
-     - 64.4
+     - 1477.3
+     - 172.3
+     - 1641.6
+     - 69.4
    * - func
      - ``ctl3_clk_div2``
      - ``clk_div2``
-     - 68.6
-     - 124.4
-     - 569.3
-     - 62.7
+     - 20.7
+     - 137.9
+     - 583.1
+     - 54.7
    * - func
      - ``ctl3_clk_div4``
      - ``clk_div4``
-     - 1478.0
-     - 159.7
-     - 1647.8
-     - 64.2
+     - 1475.1
+     - 170.4
+     - 1640.7
+     - 68.9
    * - shift
      - ``clk_cfg``
      - ``clk_cfg``
-     - 3562.5
-     - 56.4
-     - 4131.0
-     - 21.5
+     - 3440.0
+     - 54.6
+     - 4063.9
+     - 20.8
    * - shift
      - ``clk_cfg``
      - ``clk_core``
-     - 6360.7
+     - 9826.7
      - none
-     - 6679.6
+     - 9922.5
      - none
    * - shift
      - ``clk_core``
      - ``clk_cfg``
-     - 5790.6
+     - 9830.0
      - none
-     - 6345.1
+     - 9921.9
      - none
    * - shift
      - ``clk_core``
      - ``clk_core``
-     - 5364.0
-     - 34.5
-     - 5955.2
-     - 5.5
+     - 5327.2
+     - 33.7
+     - 5974.2
+     - 2.1
 
-Every pair meets setup and hold. The worst setup is +7.5 ps at SS, between
-``clk_core`` registers at the top's window rewriter, and the worst hold +5.5 ps
-at FF, in shift and capture.
-
-The table was made while the shift constraints still put every scan port on
-``clk_core`` and the crossing exceptions were written between clocks. Release
-1.1's clock-pair table has the same figures in these rows and names their
-worst paths: ``clk_cfg`` to ``clk_core`` in shift and capture ends at
-``scan_out[35]``, and ``clk_core`` to ``clk_cfg`` in shift at the first flop of
-``u_chan3``'s ``clk_cfg`` chain, both without a hold check. The table has not
-been made again since the ports of the ``clk_cfg`` chains moved to
-``clk_cfg``.
+Every pair meets setup and hold. The worst setup is +20.3 ps at SS, from a
+controller's forwarded ``clk_div2`` into a partition's timestamp table, and the
+worst hold +2.1 ps at FF in shift and capture, at the output ``pc11_cmd[4]``.
+The ``clk_cfg`` chains' scan ports count from ``clk_cfg`` in shift and capture,
+so they fall in the ``clk_cfg`` rows with their hold checked.
 
 Known weaknesses
 ----------------
