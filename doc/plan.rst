@@ -1668,6 +1668,14 @@ Known weaknesses
   ``make top-benches`` applies to a copy of the bench, which is the
   specification's own. The partition port bench's ``latency_wrap`` and
   ``cpl_issue_edge`` tests are in the partition's extra bench.
+- The top's IR drop in release 1.2 is 1.455% on VDD against the 1.5% limit,
+  0.34 points above release 1.1's, with the worst point on a repair buffer in
+  the band. A new placement can cross the limit.
+- The top's reorder-buffer release paths run between the band, where the
+  placer puts their slot flags, and the register-file column. With the
+  register file's new derate one placement missed by 29.7 ps, and the ECO
+  session's gate copy (``flow/detours.tcl``) closed it. The signed-off layout
+  needed no copy, so the copy has not been through a sign-off run.
 - The ``mask_read`` run finds a stale mask read only when the rewriter's borrow
   of the table's read port lands in the first handshake round after B1, about
   once in 66 rounds, so one pass of 400 reads found release 1.1's fault 4 or 5
