@@ -26,8 +26,7 @@ GATE_NETLISTS = $(GATE_NETLIST_hlb_chan) $(GATE_NETLIST_hlb_top)
 # The placed databases are read by hash, so these rules never start a layout stage
 $(GATE_BUILD)/placed/%.inputs: gate-force
 	@mkdir -p $(@D)
-	@{ $(LAYOUT) -version; sha256sum build/$*/3_place.odb; } > $@.new || { rm -f $@.new; echo "no placed database for $*"; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_stamp,$(LAYOUT) -version; sha256sum build/$*/3_place.odb,no placed database for $*)
 
 $(GATE_BUILD)/placed/%.v: $(GATE_BUILD)/placed/%.inputs
 	printf 'read_db %s\nwrite_verilog %s\n' build/$*/3_place.odb $@.new > $(@D)/write_$*.tcl
@@ -36,8 +35,7 @@ $(GATE_BUILD)/placed/%.v: $(GATE_BUILD)/placed/%.inputs
 
 $(GATE_BUILD)/netlists.inputs: gate-force $(filter $(GATE_BUILD)/%,$(GATE_NETLISTS))
 	@mkdir -p $(@D)
-	@sha256sum $(GATE_NETLISTS) > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_stamp,sha256sum $(GATE_NETLISTS))
 
 # CELL MODELS
 GATE_CELLS = $(GATE_BUILD)/cells/kit.v $(GATE_BUILD)/cells/behavioural.v

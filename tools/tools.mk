@@ -3,12 +3,18 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_THREADS = 8
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
+# STAMPS
+# A stamp holds a hash of every input of a step and the tool's version, and changes only with them.
+# Each make writes it under a name of its own and renames that over the stamp only where it differs,
+# so makes that run side by side never read or move each other's half-written stamp.
+# 1 the commands that print the stamp, 2 what to say when they fail
+update_stamp = tmp=$$(mktemp $@.XXXXXX) || exit 1; { $(1); } > $$tmp || { rm -f $$tmp; $(if $(2),echo "$(2)";) exit 1; }; \
+  if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
+
 # SYNTHESIS
-# The stamp holds a hash of every input and of the tool's version, and changes only with them.
 build/%/synth.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(SYNTH_VERSION)"; sha256sum $(SYNTH_INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_stamp,echo "$(SYNTH_VERSION)"; sha256sum $(SYNTH_INPUTS_$*))
 
 build/%/synth.v: build/%/synth.inputs
 	@test -n "$(SYNTH_VERSION)" || { echo "synthesis tool $(SYNTH) not found"; exit 1; }
@@ -26,8 +32,7 @@ export ECO_SETTINGS = tools/eco_settings.tcl
 
 build/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(LAYOUT_VERSION)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call update_stamp,echo "$(LAYOUT_VERSION)"; sha256sum $(STAGE_INPUTS_$*))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.inputs
 	@test -n "$(LAYOUT_VERSION)" || { echo "layout tool $(LAYOUT) not found"; exit 1; }
