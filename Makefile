@@ -276,6 +276,7 @@ unit-benches:
 	bash tests/targets/run.sh
 	bash tests/gds/run.sh
 	bash tests/formal/reset_bypass/run.sh
+	tests/stamps/run.sh
 	$(MAKE) --no-print-directory flat-bad
 	$(MAKE) --no-print-directory stage-cells-bad
 

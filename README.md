@@ -170,6 +170,12 @@ a failed step stops the rest of its chain, while the other chains run on, and th
 (one at a time), then flat timing with the clock-pair table (`runs/clock_pairs.csv`), the
 clock-tree report and the target scripts. The equivalence proofs, the gate-level runs with the
 chain table (`runs/scan_chains.csv`) and the hand-off views run beside the sign-off runs.
+The two chains read the same stage stamps, the hashes of each stage's inputs that decide whether
+it redoes; every make writes a stamp under a name of its own and renames it over the old one, and
+the unit benches run six makes at once on each kind of stamp (`tests/stamps/run.sh`). `make
+signoff` fails when any step fails. A listed open item leaves a level SIGNOFF OPEN, which passes,
+but under the release bars no open item stands, so `make signoff SIGNOFF_FLAGS=--release` fails on
+the top's verdict while its outline goal is open.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the
 release bars, which compare every figure with that record. Other targets: `make synth`, `make place`,
 `make route`, `make gds`, `make images`, `make count`, `make sizes` (floorplan sizes from the
