@@ -67,8 +67,11 @@ def main():
             if found.get(name, 0) != count:
                 fail(f"{args.gds} places {found.get(name, 0)} {name}, not {count}")
             cell_box = layout.cell(name).dbbox()
-            if drawn and (cell_box.empty() or abs(cell_box.width() - chan_size[0]) > EDGE_TOLERANCE):
-                fail(f"{name} in {args.gds} spans {cell_box}, not the partition's layout")
+            if drawn and cell_box.empty():
+                fail(f"{name} in {args.gds} has no shapes, not the partition's layout")
+            if drawn and abs(cell_box.width() - chan_size[0]) > EDGE_TOLERANCE:
+                fail(f"{name} in {args.gds} is {cell_box.width():.3f} um wide, not the partition's layout"
+                     f" of {chan_size[0]:.3f} um")
             if not drawn and not cell_box.empty():
                 fail(f"{name} in {args.gds} has layout, where the kit gives none")
     print(f"{args.label}: stream reads, top cell {args.level}, {box.width():.3f} x {box.height():.3f} um,"
