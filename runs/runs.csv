@@ -68,3 +68,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,not
 2026-12-25 release 1.2 recorded sign-off,hlb_chan,sign-off (hlb_chan --record),d02d1a3,17.0,0,8.8,not run,0,13800,73282,SIGNOFF PASS 27 checks; IR 0.328/0.329%; 13.18 mW
 2026-12-25 release 1.2 recorded sign-off,hlb_top,sign-off (hlb_top --record),d02d1a3,19.5,0,16.1,not run,0,9353,68887,SIGNOFF OPEN 28 passed; outline goal open (listed); IR 1.455/1.402%; 162.1 mW block
 2026-12-25 release 1.2 flat timing,flat,flat timing on the sign-off parasitics,d02d1a3,20.3,0,2.1,not run,not run,not run,not run,every clock pair in func shift capture at SS and FF; clk_cfg chains' scan ports with hold
+2026-12-26 clean make signoff,hlb_chan,sign-off (hlb_chan; make signoff from a clean clone),8a87590,17.0,0,8.8,not run,0,13800,73282,SIGNOFF PASS 28 checks; same figures as the release 1.2 record
+2026-12-26 clean make signoff,hlb_top,sign-off (hlb_top; make signoff from a clean clone),8a87590,19.5,0,16.1,not run,0,9353,68887,SIGNOFF OPEN 29 passed; outline goal open (listed); 162.09 mW block
+2026-12-26 clean make signoff,flat,flat timing on the sign-off parasitics,8a87590,20.3,0,2.1,not run,not run,not run,not run,every clock pair in func shift capture at SS and FF; make signoff exit 0 in 125 min

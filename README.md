@@ -51,9 +51,11 @@ outline goal. Every own step passed on the same layouts: the equivalence proofs 
 against the RTL, the gate-level runs with scan shift through all 36 chains, the hand-off views of
 both levels, flat timing in func, shift and scan capture with the `clk_cfg` chains' scan ports
 timed for hold (worst setup +20.3 ps at SS, worst hold +2.1 ps at FF), the clock-tree report and
-the target scripts with the top's listed utilization open. The release run (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout) has not been run on release 1.2, and the steps of
-`make signoff` ran in parts, as the run record says.
+the target scripts with the top's listed utilization open. `make signoff` from a clean checkout
+of commit 8a87590 ran in one invocation in 125 minutes, exited 0 and gave the same figures (run
+record "Full sign-off in one make from a clean checkout"). The release run (`make signoff
+SIGNOFF_FLAGS=--release`) has not been run on release 1.2; under its bars the top's listed outline
+goal fails it.
 
 ## Earlier releases
 
